@@ -53,15 +53,29 @@ The hand-off Liberty states the insertion delay as the clock tree path arcs
 of each clock pin, the earliest and the latest register arrival. Each corner
 (SS, TT and FF) is written by ``write_timing_model`` in a session of its own,
 with that corner alone, the level's extracted parasitics, propagated clocks
-and the functional constraints without the port driving cell. The top's view
-is written with the partition's view of the same corner, and the partition's
-views are those that the top's tree was built against. The top's tree
-balances its own flops and the partitions' flops to one arrival at SS.
+and the functional constraints without the port driving cell. The figures
+carry no OCV derating. The top's view is written with the partition's view of
+the same corner, and the partition's views are those that the top's tree was
+built against. The top's tree balances its own flops and the partitions' flops
+to one arrival at SS.
 
-The table gives the figures that the views of release 1.0 state (C5, P13 and
-T13, ``make handoff``).
+The registers of the top include those inside the partitions, each counted as
+the arrival at the partition's ``clk`` pin plus the clock tree path that the
+partition's view states, and the free-map SRAM. Clock gates are not counted.
+``write_timing_model`` picks the earliest and latest register by that whole
+latency but states only the arrival at its pin, which for a partition leaves
+out the partition's own tree. The hand-off step therefore writes the whole
+latency into the top's clock tree path arcs after the model is written, and
+fails when it cannot find those arcs. The partition holds no hardened block,
+so its own view needs no such step.
 
-.. list-table:: Clock insertion stated by the views of release 1.0 (ps)
+The table gives the partition's figures from its views of release 1.0 (C5,
+P13), and the top's from release 1.0's databases (C5, T13) written again by
+the hand-off step with that rewrite. The top's views handed off with release
+1.0 predate it and state 183.8 to 205.3 ps on ``clk`` at SS, which is the
+arrival at the partitions' pins alone.
+
+.. list-table:: Clock insertion of release 1.0 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -74,20 +88,17 @@ T13, ``make handoff``).
      - 102.3 to 219.3
      - 85.1 to 184.7
    * - ``axim_lpm`` (T13), ``clk``
-     - 183.8 to 205.3
-     - 139.6 to 159.1
-     - 115.1 to 323.0
+     - 316.6 to 485.5
+     - 241.9 to 378.4
+     - 200.2 to 323.0
    * - ``axim_lpm`` (T13), ``reg_clk``
      - 431.4 to 455.1
      - 326.4 to 343.1
      - 267.7 to 280.0
 
-The top's ``clk`` figures are not right. Its flops' mean arrival at SS is
-about 500 ps in T13's own reports, against the 205.3 ps that its view states
-as the latest, and the FF maximum lies above the SS one. The cause in the
-timing model writer was not found. Until it is, the chip's tree should be
-balanced to the mean arrival that the top's sign-off reports (468 ps of
-clock latency at SS in T13's sign-off figures), not to the view.
+On ``clk`` the earliest register is inside a partition at every corner, and
+so is the latest at SS and TT. At FF the latest is a flop of the top (323.0
+ps, against 317.8 ps inside the partitions).
 
 Resets
 ======
@@ -555,5 +566,3 @@ that figure and its cause.
   stand-ins in their place. The IR split has not been run on one build.
 - T10's sign-off found nine ``scan_out`` ports with no buffer, and the
   placement now buffers every output. No top has been built with that yet.
-- The top's Liberty views state a wrong early insertion at SS and wrong
-  figures at TT and FF (Insertion delay).

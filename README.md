@@ -68,7 +68,7 @@ Open (`signoff/pending` holds each item with its figure and cause):
 - Partition clock tree: with C3's `rst_n` rows the partition (C4's P12) missed port skew (74 ps), because one branch of the register tree drove far leaves and eight SRAM clock buffers (150 ps of slew). A tree change cleared that on P12's placement but failed VDD drop and one hold endpoint (X1), so it is not in the flow.
 - Per-context budgets: `rst_n` inside by up to 2.3 ps in all four copies, because revision 2 still carries the unregistered reset's 619 ps outside; rows taken from C3 gave a partition whose clock tree missed its port skew (C4), so they were set back. The east copies' `scan_in` and `scan_en` miss outside by up to 23.7 ps.
 - Top IR drop and `M4.W.3` DRC markers, faults of the command: sign-off sets each partition's current at one node (6.27 % and 8.46 %), and the deck sees the SRAMs' M4 pins without their layout (4,498 markers, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass.
-- The top's hand-off Liberty states clock insertion figures that do not match its tree: the latest at SS is 205 ps against a flop mean near 500 ps, and the FF maximum lies above the SS one. The integration notes say what to balance to instead.
+- The top's hand-off Liberty of release 1.0 states only the arrival at the partitions' clock pins as the `clk` insertion (183.8 to 205.3 ps at SS). After release 1.0 the hand-off step writes the whole latency into those arcs (316.6 to 485.5 ps at SS on C5's T13, in the integration notes); no `make handoff` has run with it yet.
 - After release 1.0 the top's grid gained short VSS straps over the spine channel, where C3 had read 2.30 % (run I3, an estimate on C3's layout); no clean rebuild has run with them yet.
 - The partition's fast view gives clock-to-output arcs about 16 ps above its own minimum path at FF, which the top's 25 ps hold margin covers in C5 (flat hold misses only inside the top).
 
