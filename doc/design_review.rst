@@ -191,7 +191,7 @@ Later cases
 ===========
 
 R12 to R14 were found later in the fixed plan, still at five stages, and R15
-in the routed top at six. The specification now settles each of them.
+and R16 in the routed top at six. The specification now settles each of them.
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +266,21 @@ in the routed top at six. The specification now settles each of them.
        ``rst_n`` through the register file's gate at -6.7 ps, which stays
        open. Flat timing of C5 reads 84.7 to 139.4 ps outside at the
        partitions' ``rst_n`` pins (``runs/flat_c5.rst``).
+   * - R16
+     - The event counters added all 24 event bits of a cycle in one sum and
+       registered it at the command engine. In T13 (release 1.0) the path
+       from ``u_mnt_master.uncorrectable_events[22]``, placed at the spine,
+       to ``u_cmd_engine.uncorrectable_add`` missed setup at SS by 8.3 ps
+       (bit 2) and 0.3 ps (bit 4), and ``corrected_add`` met by 40.0 ps.
+       Two levels of the sum sat by the event registers, ahead of 299.5 ps
+       of buffered wire and nine more levels at the engine.
+     - medium
+     - The engine registers a count of each partition's six event bits, and
+       each counter adds the four counts in its own cycle. The register
+       stage between the event registers and the counters stays, so no
+       cycle changed.
+     - errors (counter reads under events, CLEAR under events), ecc. Not
+       covered by a layout run yet.
 
 Protocol model cases
 ====================
