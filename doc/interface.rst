@@ -914,7 +914,10 @@ bench are marked as such, and all others are runs of the top-level bench.
    * - Lookup events of several stages and both lanes in one cycle
      - All are added, as given under Lookups.
      - ``errors`` (errors in a root entry read by keys of both lanes in the
-       same cycles). ``ecc``.
+       same cycles, a single error in every entry of the longest walk with
+       that key sent on both lanes in every cycle, and keys that stop at
+       double errors in stages 0 to 3, sent so that four stages of a
+       partition read them in the same cycle). ``ecc``.
    * - CLEAR in the cycle of a counted event, a starvation or a slot misuse
      - A starvation or slot misuse seen in the cycle in which CLEAR takes
        effect stays set. The corrected and uncorrectable events that reach the

@@ -3196,7 +3196,105 @@ module axim_lpm_tb;
     check_counters("after the error tests");
     clear_under_events();
     counter_reads_under_events();
+    events_in_many_stages();
     traffic(MODE_FULL, MODE_FULL);
+  endtask
+
+  // Many stages of one partition count in the same cycle. A key with a single error in every entry of its walk gives
+  // an event in each of its stages at once. Keys that stop at a double error in stages 0 to 3 are sent in a repeating
+  // order, for every stage spacing from 1 to 6 cycles, so that at one spacing four stages read their errors together.
+  task automatic events_in_many_stages();
+    int longest;
+    int reads;
+    int stages [MAX_STAGES];
+    int addresses [MAX_STAGES];
+    logic [63:0] clean [MAX_STAGES];
+    int stops [4];
+    logic [63:0] stop_clean [4];
+    int position;
+    int key;
+    bit apart;
+
+    traffic(MODE_IDLE, MODE_IDLE);
+    drain();
+    clear_counters();
+
+    // single errors along the longest walk
+    longest = -1;
+    reads = 0;
+    for (int i = 0; i < usable_count; i++) begin
+      walk(pool_family[usable[i]], pool_vrf[usable[i]], pool_addr[usable[i]]);
+      if (walk_reads > reads) begin
+        longest = usable[i];
+        reads = walk_reads;
+      end
+    end
+    if (reads < 4) begin
+      fail("bench: no key walks four stages");
+      return;
+    end
+    walk(pool_family[longest], pool_vrf[longest], pool_addr[longest]);
+    for (int r = 0; r < reads; r++) begin
+      stages[r] = walk_stage[r];
+      addresses[r] = walk_address[r];
+    end
+    for (int r = 0; r < reads; r++) begin
+      clean[r] = table_word[stages[r]][addresses[r]];
+      do_write(stages[r], addresses[r], clean[r] ^ 64'h4, 1'b1);
+    end
+    $display("cycle %0d: a single error in each of the %0d entries of one walk", cycle, reads);
+    for (int n = 0; n < 64; n++) begin
+      directed_q0.push_back(longest);
+      directed_q1.push_back(longest);
+    end
+    drain();
+    check_counters("a single error in every entry of one walk");
+    for (int r = 0; r < reads; r++)
+      do_write(stages[r], addresses[r], clean[r], 1'b1);
+
+    // a key for each stage 0 to 3 that reads none of the earlier keys' stops
+    for (int s = 0; s < 4; s++) begin
+      stops[s] = -1;
+      for (int i = 0; i < usable_count && stops[s] < 0; i++) begin
+        walk(pool_family[usable[i]], pool_vrf[usable[i]], pool_addr[usable[i]]);
+        apart = walk_reads > s;
+        for (int t = 0; t < s && apart; t++)
+          if (walk_address[t] == addresses[t])
+            apart = 1'b0;
+        if (apart) begin
+          stops[s] = usable[i];
+          addresses[s] = walk_address[s];
+        end
+      end
+      if (stops[s] < 0) begin
+        fail($sformatf("bench: no key to stop at stage %0d", s));
+        return;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      stop_clean[s] = table_word[s][addresses[s]];
+      do_write(s, addresses[s], stop_clean[s] ^ 64'h11, 1'b1);
+      if (table_state[s][addresses[s]] != STATE_UNCORRECTABLE)
+        fail($sformatf("bench: stage %0d entry %0d not corrupted as intended", s, addresses[s]));
+    end
+
+    // The key sent spacing * s cycles before another is in stage s when that one is in stage 0.
+    $display("cycle %0d: double errors in stages 0 to 3, keys sent for stage spacings 1 to 6", cycle);
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      for (int n = 0; n < 16 * spacing; n++) begin
+        position = n % (4 * spacing);
+        key = stops[0];
+        if (position % spacing == 0)
+          key = stops[(4 - position / spacing) % 4];
+        directed_q0.push_back(key);
+        directed_q1.push_back(key);
+      end
+    end
+    drain();
+    check_counters("keys stopping at double errors in stages 0 to 3");
+    for (int s = 0; s < 4; s++)
+      do_write(s, addresses[s], stop_clean[s], 1'b1);
+    clear_counters();
   endtask
 
   // CLEAR while both lanes count a corrected read in nearly every cycle. Afterwards the counter holds no event of a
