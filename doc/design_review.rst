@@ -279,8 +279,9 @@ and R16 in the routed top at six. The specification now settles each of them.
        each counter adds the four counts in its own cycle. The register
        stage between the event registers and the counters stays, so no
        cycle changed.
-     - errors (counter reads under events, CLEAR under events), ecc. Not
-       covered by a layout run yet.
+     - errors (counter reads under events, CLEAR under events, events of
+       four or more stages of a partition in one cycle), ecc. Not covered
+       by a layout run yet.
 
 Protocol model cases
 ====================

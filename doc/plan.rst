@@ -1226,5 +1226,7 @@ of each partition's six event bits, and each counter adds the four partition
 counts in its own cycle. One register stage still lies between the event
 registers and the counters, so no cycle changed. An event reaches its counter
 in the same cycle as before, and CLEAR still drops the events that reach the
-counters in its own cycle. The interface, the bench and the reference model are
-unchanged.
+counters in its own cycle. The bench gained cases in which four or more stages
+of one partition count in the same cycle on each counter, because the earlier
+cases still passed with the high bit of a partition's count held at 0. The
+interface and the reference model are unchanged.
