@@ -500,8 +500,8 @@ module lpm_cmd_engine
   end
 
   // event counters
-  // Each partition's events are counted where they arrive and the four counts are added in the counter's own
-  // cycle, because the event registers sit at the spine, a long wire away from the counters.
+  // The event registers sit at the spine, a long wire away from the counters. Only each partition's events are
+  // counted ahead of the register, and the four counts are added in the counter's own cycle.
   logic [3:0][PARTIAL_BITS-1:0] corrected_sum;
   logic [3:0][PARTIAL_BITS-1:0] uncorrectable_sum;
   logic [3:0][PARTIAL_BITS-1:0] corrected_partial;
