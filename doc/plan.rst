@@ -1222,11 +1222,13 @@ failing endpoints. The CORRECTED addend met by 40.0 ps. The event registers are
 placed at the spine, and the first two levels of the 24-input sum were placed
 with them, so the path crossed the spine on 299.5 ps of buffered wire and then
 took nine more levels at the command engine. The engine now registers a count
-of each partition's six event bits, and each counter adds the four partition
-counts in its own cycle. One register stage still lies between the event
-registers and the counters, so no cycle changed. An event reaches its counter
-in the same cycle as before, and CLEAR still drops the events that reach the
-counters in its own cycle. The bench gained cases in which four or more stages
-of one partition count in the same cycle on each counter, because the earlier
-cases still passed with the high bit of a partition's count held at 0. The
-interface and the reference model are unchanged.
+of each partition's six event bits (``corrected_partial`` and
+``uncorrectable_partial``), and each counter adds the four partition counts in
+its own cycle. One register stage still lies between the event registers and
+the counters, so no cycle changed. An event reaches its counter in the same
+cycle as before, and CLEAR still drops the events that reach the counters in
+its own cycle. The bench gained cases in which four or more stages of one
+partition count in the same cycle on each counter, because the earlier cases
+still passed with the high bit of a partition's count held at 0. The rules of
+the interface and the reference model are unchanged, and the new cases are
+listed in *Axim-LPM interface*, Where requests meet.
