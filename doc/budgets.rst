@@ -103,12 +103,6 @@ buffer on a boundary path. A ``BUFx2_ASAP7_75t_L`` driving a short net costs
 with 2.6 ps for extraction and routing differences on the boundary wires. The
 channel nets read at most 3.2 ps in all, and the spine nets are buffered.
 
-The reset changes the most, in the other direction. The top now registers the
-core reset beside each partition pin, while C2's ``rst_n`` figure still comes
-from the unregistered reset across the spine. The ``rst_n`` budget keeps C2's
-figure, which is pessimistic for the next build. The inside share it leaves
-(242.9 ps) is above the 205.3 ps that P8 timed alone reads for ``rst_n``.
-
 The hold margin is 10 ps. Extra buffers on the data side only add delay. What
 can move a hold figure down is the top's tree reaching its capturing registers
 later, and one more buffer stage costs 9.4 ps and up at FF (median 10.2 ps
@@ -117,17 +111,28 @@ over the 205 ``BUFx2_ASAP7_75t_L`` stages in C2's flat FF report).
 Revision 2
 ==========
 
-All figures are from flat timing of C2: P8 placed four times in T9, with
-parasitics extracted from both final databases (``make check-port-budgets``
-on C2's data). Setup figures are at SS, hold figures at FF.
+Revision 2 was first derived from flat timing of C2, P8 placed four times in
+T9. The top of release 1.0 then registered the core reset beside each
+partition pin and gained port buffers and repeaters on the scan ports, so every
+row was checked again against flat timing of C5, the run of release 1.0 (P13
+placed four times in T13). Both runs are read with parasitics extracted from
+both final databases (``make check-port-budgets`` on the run's data). Setup
+figures are at SS, hold figures at FF.
+
+A row takes C5's figure where the path outside has changed (``rst_n``) or
+where C5's worst figure plus the margin lies beyond the row. Every other row
+keeps C2's figure, which is still the worse of the two. The run column names
+the run whose figures set the row, and the four place columns give that run's
+worst figure in each place.
 
 .. list-table:: Revision 2, functional mode, setup at SS
    :header-rows: 1
-   :widths: 13 9 9 11 11 11 11 9 16
+   :widths: 12 8 8 6 10 10 10 10 7 19
 
    * - Ports
      - Outside
      - Inside
+     - Run
      - ``u_lane0_west``
      - ``u_lane0_east``
      - ``u_lane1_west``
@@ -135,17 +140,19 @@ on C2's data). Setup figures are at SS, hold figures at FF.
      - Margin
      - Worst port
    * - ``lane_in_*``
-     - 228
-     - 633.9
-     - 163.2
-     - 202.8
-     - 196.6
-     - 202.8
+     - 242
+     - 619.9
+     - C5
+     - 166.3
+     - 216.9
+     - 179.6
+     - 216.9
      - 25
-     - ``lane_in_key[23]``, east copies
+     - ``lane_in_key[28]``, east copies
    * - ``lane_out_*``
      - 302
      - 559.9
+     - C2
      - 276.1
      - 251.2
      - 276.2
@@ -155,6 +162,7 @@ on C2's data). Setup figures are at SS, hold figures at FF.
    * - ``mnt_req_*``
      - 456
      - 405.9
+     - C2
      - 263.4
      - 431.0
      - 260.9
@@ -162,68 +170,83 @@ on C2's data). Setup figures are at SS, hold figures at FF.
      - 25
      - ``mnt_req_data[62]``, east copies
    * - ``mnt_rsp_*``
-     - 465
-     - 396.9
-     - 224.3
-     - 427.1
-     - 222.8
-     - 439.9
+     - 468
+     - 393.9
+     - C5
+     - 211.2
+     - 402.4
+     - 211.7
+     - 442.9
      - 25
-     - ``mnt_rsp_rd_valid``, ``u_lane1_east``
+     - ``mnt_rsp_rd_data[3]``, ``u_lane1_east``
    * - ``rst_n``
-     - 619
-     - 242.9
-     - 485.9
-     - 593.4
-     - 488.8
-     - 593.2
+     - 165
+     - 696.9
+     - C5
+     - 139.4
+     - 84.7
+     - 95.6
+     - 86.5
      - 25
-     - ``rst_n``, ``u_lane0_east``
+     - ``rst_n``, ``u_lane0_west``
    * - ``scan_en``
-     - 461
-     - 400.9
-     - 365.5
-     - 436.0
-     - 362.3
-     - 434.3
+     - 496
+     - 365.9
+     - C5
+     - 418.2
+     - 470.1
+     - 417.3
+     - 467.5
      - 25
      - ``scan_en``, ``u_lane0_east``
    * - ``scan_in*``
-     - 442
-     - 419.9
-     - 308.6
-     - 416.2
-     - 316.3
-     - 370.6
+     - 491
+     - 370.9
+     - C5
+     - 305.9
+     - 465.7
+     - 306.1
+     - 452.0
      - 25
-     - ``scan_in[2]``, ``u_lane0_east``
+     - ``scan_in[0]``, ``u_lane0_east``
    * - ``scan_out*``
-     - 575
-     - 286.9
-     - 240.0
-     - 518.3
-     - 235.2
-     - 549.5
+     - 600
+     - 261.9
+     - C5
+     - 286.8
+     - 562.2
+     - 277.7
+     - 575.0
      - 25
-     - ``scan_out[3]``, ``u_lane1_east``
+     - ``scan_out[2]``, ``u_lane1_east``
 
 All values are in ps. The inside is 888.9 - 27 ps less the outside. The
 functional sign-off holds ``scan_en`` at 0, so its figures are read with that
-case analysis lifted, as the flow times it.
+case analysis lifted, as the flow times it. C2 read 431.0 ps outside at
+``mnt_req_*`` and 276.2 ps at ``lane_out_*``, where C5 reads 397.2 ps and
+255.7 ps.
+
+The ``scan_en`` row leaves less inside than P13 takes: C5 reads 384.2 to
+400.7 ps inside the four copies, against 365.9 ps. A partition built to this
+row needs a faster ``scan_en`` tree than P13's. Every other inside share is
+above what C5 reads (at most 273.9 ps, at ``lane_in_*``).
 
 In mode ``shift`` the period is 10 ns, the scan flops' data checks are off,
-and the top gives its own reset and scan ports 2,000 ps outside, which the
-reset and scan figures include. The shift file takes the worst figure of the
-shift mode in the same way. The top gives ``scan_en`` no input delay in this
-mode and both levels hold it at 1, so it keeps its functional budget.
+and the top gives its own scan ports 2,000 ps outside, which the ``scan_in*``
+and ``scan_out*`` figures include. The 2,000 ps at the top's reset port ends
+at its reset registers, so ``rst_n`` reads about as in the functional mode.
+The shift file takes the worst figure of the shift mode in the same way. The
+top gives ``scan_en`` no input delay in this mode and both levels hold it at
+1, so it keeps its functional budget.
 
 .. list-table:: Revision 2, shift mode, setup at SS
    :header-rows: 1
-   :widths: 13 9 9 11 11 11 11 9 16
+   :widths: 12 8 8 6 10 10 10 10 7 19
 
    * - Ports
      - Outside
      - Inside
+     - Run
      - ``u_lane0_west``
      - ``u_lane0_east``
      - ``u_lane1_west``
@@ -233,6 +256,7 @@ mode and both levels hold it at 1, so it keeps its functional budget.
    * - ``lane_in_*``
      - 190
      - 9,783
+     - C2
      - 164.3
      - 140.4
      - 153.8
@@ -242,6 +266,7 @@ mode and both levels hold it at 1, so it keeps its functional budget.
    * - ``lane_out_*``
      - 271
      - 9,702
+     - C2
      - 178.6
      - 246.0
      - 178.6
@@ -251,6 +276,7 @@ mode and both levels hold it at 1, so it keeps its functional budget.
    * - ``mnt_req_*``
      - 462
      - 9,511
+     - C2
      - 268.6
      - 436.1
      - 266.1
@@ -260,6 +286,7 @@ mode and both levels hold it at 1, so it keeps its functional budget.
    * - ``mnt_rsp_*``
      - 460
      - 9,513
+     - C2
      - 219.1
      - 422.0
      - 217.6
@@ -267,55 +294,62 @@ mode and both levels hold it at 1, so it keeps its functional budget.
      - 25
      - ``mnt_rsp_rd_valid``, ``u_lane1_east``
    * - ``rst_n``
-     - 2,269
-     - 7,704
-     - 2,136.4
-     - 2,243.9
-     - 2,139.3
-     - 2,243.7
+     - 175
+     - 9,798
+     - C5
+     - 149.4
+     - 94.8
+     - 105.6
+     - 96.5
      - 25
-     - ``rst_n``, ``u_lane0_east``
+     - ``rst_n``, ``u_lane0_west``
    * - ``scan_en``
-     - 461
-     - 9,512
+     - 496
+     - 9,477
+     - ``-``
      - held
      - held
      - held
      - held
-     -
+     - ``-``
      - the functional budget
    * - ``scan_in*``
-     - 2,226
-     - 7,747
-     - 2,093.2
-     - 2,200.8
-     - 2,100.8
-     - 2,155.1
+     - 2,272
+     - 7,701
+     - C5
+     - 2,086.9
+     - 2,246.8
+     - 2,087.1
+     - 2,233.1
      - 25
-     - ``scan_in[2]``, ``u_lane0_east``
+     - ``scan_in[0]``, ``u_lane0_east``
    * - ``scan_out*``
-     - 2,346
-     - 7,627
-     - 2,011.4
-     - 2,289.8
-     - 2,006.7
-     - 2,320.9
+     - 2,375
+     - 7,598
+     - C5
+     - 2,061.7
+     - 2,337.1
+     - 2,052.7
+     - 2,349.9
      - 25
-     - ``scan_out[3]``, ``u_lane1_east``
+     - ``scan_out[2]``, ``u_lane1_east``
 
 The minimum delays are one set for both modes. Revision 1's 0 ps is kept at
-every input, where the earliest figure in any place and mode is 36.4 ps. Flat
-timing gives a reason to change it at the three output groups, whose
-capturing registers (the east copies' input registers, the formatters and the
-maintenance master) are clocked after the partition's reference. There the
-minimum becomes the worst figure less the 10 ps margin.
+every input, where the earliest figure in any place and mode is 36.4 ps in C2
+and in C5. Flat timing gives a reason to change it at the three output
+groups, whose capturing registers (the east copies' input registers, the
+formatters and the maintenance master) are clocked after the partition's
+reference. There the minimum becomes the worst figure less the 10 ps margin.
+C5 sets it at ``lane_out_*`` and ``mnt_rsp_*``, where its figures lie below
+C2's.
 
 .. list-table:: Revision 2, minimum delays, hold at FF
    :header-rows: 1
-   :widths: 13 10 11 11 11 11 11 22
+   :widths: 12 9 6 10 10 10 10 10 23
 
    * - Ports
      - Minimum
+     - Run
      - ``u_lane0_west``
      - ``u_lane0_east``
      - ``u_lane1_west``
@@ -324,6 +358,7 @@ minimum becomes the worst figure less the 10 ps margin.
      - Reason
    * - ``lane_in_*``
      - 0
+     - C2
      - 49.1
      - 37.8
      - 58.2
@@ -331,55 +366,62 @@ minimum becomes the worst figure less the 10 ps margin.
      - 36.4
      - revision 1 holds
    * - ``lane_out_*``
-     - -43
-     - -6.3
-     - -32.6
-     - -6.3
-     - -31.2
-     - -28.2
-     - ``lane_out_valid``, ``u_lane0_east``
+     - -44
+     - C5
+     - 5.8
+     - -33.3
+     - 5.8
+     - -33.8
+     - -28.6
+     - ``lane_out_nexthop[12]``, ``u_lane1_east``
    * - ``mnt_req_*``
      - 0
-     - 75.7
-     - 132.4
-     - 76.3
-     - 132.3
-     - 71.4
+     - C5
+     - 67.1
+     - 145.8
+     - 70.8
+     - 145.9
+     - 69.4
      - revision 1 holds
    * - ``mnt_rsp_*``
-     - -58
-     - -47.2
-     - 30.2
-     - -45.2
-     - -23.2
-     - -42.8
-     - ``mnt_rsp_uncorrectable[5]``, ``u_lane0_west``
+     - -63
+     - C5
+     - -46.1
+     - -40.5
+     - -50.4
+     - -35.0
+     - -52.7
+     - ``mnt_rsp_corrected[2]``, ``u_lane1_west``, shift
    * - ``rst_n``
      - 0
-     - 68.4
-     - 128.7
-     - 69.1
-     - 128.5
-     - 75.0
+     - C5
+     - 73.1
+     - 43.0
+     - 58.7
+     - 43.8
+     - 45.1
      - revision 1 holds
    * - ``scan_en``
      - 0
-     - 80.8
-     - 129.6
-     - 77.4
-     - 128.2
+     - C5
+     - 95.4
+     - 137.1
+     - 92.6
+     - 134.7
      - held
      - revision 1 holds
    * - ``scan_in*``
      - 0
-     - 42.1
-     - 123.2
-     - 45.9
-     - 68.0
-     - 48.8
+     - C5
+     - 40.1
+     - 123.0
+     - 36.4
+     - 115.1
+     - 44.2
      - revision 1 holds
    * - ``scan_out*``
      - -14
+     - C2
      - 8.0
      - 139.9
      - 2.7
@@ -387,10 +429,7 @@ minimum becomes the worst figure less the 10 ps margin.
      - -3.9
      - ``scan_out[1]``, ``u_lane1_west``, shift
 
-The four place columns are the functional mode. The ``rst_n`` hold figure also
-comes from the unregistered reset. The registered one will start at a top
-register beside the pin, like the ingress registers that drive ``lane_in_*``
-of the west copies, which read 49.1 ps and more.
+The four place columns are the functional mode.
 
 Constraints
 ===========

@@ -39,11 +39,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# budget revision 2: outside shares from flat timing of C2 in all four places, plus 25 ps
+# budget revision 2: outside shares from flat timing in all four places, plus 25 ps
 [[timing.port]]
 name = ["lane_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.228]
+input_ns = [0.0, 0.242]
 
 [[timing.port]]
 name = ["lane_out_*"]
@@ -58,27 +58,27 @@ input_ns = [0.0, 0.456]
 [[timing.port]]
 name = ["mnt_rsp_*"]
 modes = ["func"]
-output_ns = [0.0, 0.465]
+output_ns = [0.0, 0.468]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.619]
+input_ns = [0.0, 0.165]
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_ns = [0.0, 0.461]
+input_ns = [0.0, 0.496]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.442]
+input_ns = [0.0, 0.491]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.575]
+output_ns = [0.0, 0.6]
 
 # scan shift at 10 ns, from the same flat run in mode shift
 [[timing.port]]
@@ -104,22 +104,22 @@ output_ns = [0.0, 0.46]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [0.0, 2.269]
+input_ns = [0.0, 0.175]
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 0.461]
+input_ns = [0.0, 0.496]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 2.226]
+input_ns = [0.0, 2.272]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 2.346]
+output_ns = [0.0, 2.375]
 
 # Supply feed points: where the top's M7 straps cross the partition's M6
 # supply pins. Over each SRAM column VDD lands on the outer M5 pairs and VSS on

@@ -33,29 +33,27 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # lane state
-set_input_delay {*}$outside -max 228 [get_ports lane_in_*]
+set_input_delay {*}$outside -max 242 [get_ports lane_in_*]
 set_input_delay {*}$outside -min 0 [get_ports lane_in_*]
 set_output_delay {*}$outside -max 302 [get_ports lane_out_*]
 # The registers that capture these outputs, in the east copies and the top,
 # are clocked after this partition's reference, so a negative minimum.
-set_output_delay {*}$outside -min -43 [get_ports lane_out_*]
+set_output_delay {*}$outside -min -44 [get_ports lane_out_*]
 
 # maintenance bus
 set_input_delay {*}$outside -max 456 [get_ports mnt_req_*]
 set_input_delay {*}$outside -min 0 [get_ports mnt_req_*]
-set_output_delay {*}$outside -max 465 [get_ports mnt_rsp_*]
-set_output_delay {*}$outside -min -58 [get_ports mnt_rsp_*]
+set_output_delay {*}$outside -max 468 [get_ports mnt_rsp_*]
+set_output_delay {*}$outside -min -63 [get_ports mnt_rsp_*]
 
 # core reset
-# The figure is that of the unregistered reset across the spine. The top now
-# registers the reset beside each partition pin, so it is pessimistic.
-set_input_delay {*}$outside -max 619 [get_ports rst_n]
+set_input_delay {*}$outside -max 165 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan ports
-set_input_delay {*}$outside -max 461 [get_ports scan_en]
+set_input_delay {*}$outside -max 496 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 442 [get_ports scan_in*]
+set_input_delay {*}$outside -max 491 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 575 [get_ports scan_out*]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min -14 [get_ports scan_out*]

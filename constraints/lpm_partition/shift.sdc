@@ -34,25 +34,25 @@ set_input_delay {*}$outside -min 0 [get_ports lane_in_*]
 set_output_delay {*}$outside -max 271 [get_ports lane_out_*]
 # The registers that capture these outputs, in the east copies and the top,
 # are clocked after this partition's reference, so a negative minimum.
-set_output_delay {*}$outside -min -43 [get_ports lane_out_*]
+set_output_delay {*}$outside -min -44 [get_ports lane_out_*]
 
 # maintenance bus
 set_input_delay {*}$outside -max 462 [get_ports mnt_req_*]
 set_input_delay {*}$outside -min 0 [get_ports mnt_req_*]
 set_output_delay {*}$outside -max 460 [get_ports mnt_rsp_*]
-set_output_delay {*}$outside -min -58 [get_ports mnt_rsp_*]
+set_output_delay {*}$outside -min -63 [get_ports mnt_rsp_*]
 
 # core reset
-# In this mode the top gives its reset and scan ports 2000 ps outside, and
-# the figures here and for the scan ports include it.
-set_input_delay {*}$outside -max 2269 [get_ports rst_n]
+set_input_delay {*}$outside -max 175 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan ports
-# scan_en is held by case analysis here, and keeps its functional delay
-set_input_delay {*}$outside -max 461 [get_ports scan_en]
+# In this mode the top gives its scan ports 2000 ps outside, and the scan_in
+# and scan_out figures include it. scan_en is held by case analysis here, and
+# keeps its functional delay.
+set_input_delay {*}$outside -max 496 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 2226 [get_ports scan_in*]
+set_input_delay {*}$outside -max 2272 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2346 [get_ports scan_out*]
+set_output_delay {*}$outside -max 2375 [get_ports scan_out*]
 set_output_delay {*}$outside -min -14 [get_ports scan_out*]
