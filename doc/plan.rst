@@ -583,9 +583,11 @@ chain lengths are given in *Axim-LPM integration notes*, Scan.
 
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree
 built by location after global placement (``BUFx4_ASAP7_75t_L`` driving at
-most 16 loads, ``BUFx12f_ASAP7_75t_L`` above it driving at most 4), because
+most 16 loads, ``BUFx12f_ASAP7_75t_L`` above it driving at most 8), because
 the repair would string the buffers of such a net one after another across
-the die. In the top the partitions' four ``scan_en`` pins hang on a branch of
+the die. The clock gates' test enables join the tree at its third level. A
+gate checks its enable at its own clock, which reaches it about 150 ps before
+the flops, and the partition's ``scan_en`` budget leaves 365.9 ps inside. In the top the partitions' four ``scan_en`` pins hang on a branch of
 their own, driven by a ``BUFx12f_ASAP7_75t_L`` beside the port.
 
 Clock gates are the ICG cell ``ICGx1_ASAP7_75t_L`` behind the wrapper
@@ -890,8 +892,23 @@ Partition
 The partition builds its own tree of ``BUFx12f_ASAP7_75t_L`` on M4 to M6. The
 twelve SRAM clock pins are taken off the clock before the tree is built, or
 the tree builder gives them a tree of their own, clocked well before the
-registers around them. Afterwards each hangs on a buffer of its own beside the
-nearest leaf buffer, fed from that leaf's input. The tree builder's net repair
+registers around them. Afterwards each hangs on a buffer of its own at the
+SRAM pin, fed from the net above the nearest leaf buffer.
+
+The register tree is built with clusters of at most 12 flops, about 37
+leaves, so that the tree builder gives it two levels of branch buffers. The
+builder places those from its own H-tree and shares the leaves out by count,
+which on this floorplan left branch buffers driving leaves across the block
+and their port registers up to 100 ps late (P12, P14). The leaves are
+therefore shared out again by place. Each goes to the nearest branch buffer,
+each branch buffer goes to the centroid of its leaves, and a branch buffer is
+added where a leaf would still be more than 25 um away. The level above is
+shared out the same way. A register more than 50 um from its leaf then moves
+to the nearest leaf under the same gate and at the same depth. In P16 the
+port registers were then within -10.2 to +11.7 ps of the mean at global
+route.
+
+The tree builder's net repair
 leaves a repeater wherever it splits a long clock net, and each one is moved
 to the centroid of its driver and loads before legalization. In P9 one such
 repeater at the foot of the west edge drove leaves up to its top, left the

@@ -4,8 +4,9 @@
 # halved along the longer side until each group is small enough, and a buffer
 # at each group's centre drives it, level by level up to the driver. Masters
 # and fanouts are given from the leaves up, the last of each serving every
-# higher level. The buffers are placed but not legal.
-proc buffer_tree {net_name masters fanouts} {
+# higher level. Loads of the master pattern in held join the tree at the level
+# given with it. The buffers are placed but not legal.
+proc buffer_tree {net_name masters fanouts {held {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -14,15 +15,28 @@ proc buffer_tree {net_name masters fanouts} {
   }
 
   set loads {}
+  set late {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[llength $held] && [string match [lindex $held 0] [[[$iterm getInst] getMaster] getName]]} {
+      lappend late [list $iterm {*}[iterm_centre $iterm]]
+    } else {
       lappend loads [list $iterm {*}[iterm_centre $iterm]]
     }
   }
 
   set level 0
   set counts {}
-  while {[llength $loads] > [set fanout [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]]} {
+  while {1} {
+    if {[llength $held] && $level == [lindex $held 1]} {
+      set loads [concat $loads $late]
+    }
+    set fanout [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
+    if {[llength $loads] <= $fanout} {
+      break
+    }
     set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
     set input [lindex [buffer_ports_of $master] 0]
     set output [lindex [buffer_ports_of $master] 1]

@@ -104,3 +104,251 @@ proc delay_early_port_leaves {limit} {
   }
   return [llength $early]
 }
+
+# first cell above a clock buffer that is not a buffer (or the clock port's
+# net), and the number of buffers between
+proc clock_source {inst} {
+  set depth 0
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list [$net getName] $depth]
+    }
+    set inst [$driver getInst]
+    incr depth
+  }
+  return [list [$inst getName] $depth]
+}
+
+proc is_register_clock {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# clock buffers that drive a register (level leaf) or one of the given leaves
+# (level branch), keyed by source and depth
+proc clock_drivers {level {leaves {}}} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {$level eq "leaf" && [is_register_clock $iterm] || $level eq "branch" && [dict exists $leaves [$iterm getInst]]} {
+        dict lappend drivers [clock_source $inst] $inst
+        break
+      }
+    }
+  }
+  return $drivers
+}
+
+# The tree builder shares the leaves out between branch buffers by count, and
+# its clustering can leave a register far from its leaf. P12 had west-edge
+# leaves on the east branch, up to 98 um away, and their port registers came
+# out 40 ps late. A leaf or register farther than limit from its driver moves
+# to the nearest driver with the same source and depth, so that no path gains
+# a buffer.
+proc attach_stray_loads {limit} {
+  set leaves {}
+  dict for {source drivers} [clock_drivers leaf] {
+    foreach leaf $drivers {
+      dict set leaves $leaf $source
+    }
+  }
+  set limit [ord::microns_to_dbu $limit]
+  foreach level {branch leaf} {
+    set moves {}
+    dict for {source candidates} [clock_drivers $level $leaves] {
+      foreach driver $candidates {
+        lassign [$driver getLocation] driver_x driver_y
+        foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isOutputSignal]
+              || $level eq "leaf" && ![is_register_clock $iterm]
+              || $level eq "branch" && ![dict exists $leaves $load]} {
+            continue
+          }
+          lassign [$load getLocation] x y
+          set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+          if {$distance <= $limit} {
+            continue
+          }
+          set nearest $driver
+          set best $distance
+          foreach other $candidates {
+            lassign [$other getLocation] other_x other_y
+            set other_distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$other_distance < $best} {
+              set nearest $other
+              set best $other_distance
+            }
+          }
+          if {$nearest ne $driver} {
+            lappend moves [list $iterm $nearest]
+          }
+          puts [format "stray clock load: %s %.1f um from %s, now on %s at %.1f um" [$load getName] \
+            [ord::dbu_to_microns $distance] [$driver getName] [$nearest getName] [ord::dbu_to_microns $best]]
+        }
+      }
+    }
+    foreach move $moves {
+      lassign $move iterm nearest
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+    }
+  }
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centroid {points} {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# Lloyd's k-means from the given seeds: the index of the nearest seed for
+# each point, and the seeds moved to the centroids of their points
+proc share_out {points seeds} {
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat [llength $seeds] {}]
+    set choice {}
+    foreach point $points {
+      set distances [lmap seed $seeds {distance $point $seed}]
+      set index [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+      lappend choice $index
+      lset groups $index [concat [lindex $groups $index] [list $point]]
+    }
+    set seeds [lmap group $groups seed $seeds {expr {[llength $group] ? [centroid $group] : $seed}}]
+  }
+  return [list $choice $seeds]
+}
+
+# The tree builder places the upper levels of the register tree from its own
+# H-tree and shares the loads out by count. On this floorplan, whose logic
+# lies in the channels between SRAM columns, that left branch buffers driving
+# loads up to 150 um away. Under the clock port, the loads of each level are
+# shared out again by place (k-means, seeded with the loads farthest apart),
+# and each driver goes to the centroid of its loads. Leaves come first, and
+# where a leaf would still be more than limit from its branch buffer, another
+# branch buffer is added there. Then the level above is shared out the same
+# way.
+proc regroup_clock_tree {port limit} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port] getNet]
+  set limit [ord::microns_to_dbu $limit]
+  set added 0
+  set loads {}
+  dict for {source drivers} [clock_drivers leaf] {
+    foreach leaf $drivers {
+      dict set loads $leaf $source
+    }
+  }
+  while {[llength $loads]} {
+    set next {}
+    dict for {source drivers} [clock_drivers branch $loads] {
+      if {[lindex $source 0] ne [$root getName]} {
+        continue
+      }
+      set members {}
+      foreach driver $drivers {
+        foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+          if {[$iterm isInputSignal] && [dict exists $loads [$iterm getInst]]} {
+            lappend members $iterm
+          }
+        }
+      }
+      set points [lmap iterm $members {[$iterm getInst] getLocation}]
+      if {[llength $drivers] < 2 && $limit == 0 || [llength $points] < [llength $drivers]} {
+        foreach driver $drivers {
+          dict set next $driver $source
+        }
+        continue
+      }
+
+      set middle [centroid $points]
+      set seeds [list [lindex [lsort -integer -decreasing -index 0 [lmap point $points {list [distance $point $middle] $point}]] 0 1]]
+      while {[llength $seeds] < [llength $drivers]} {
+        set far {}
+        foreach point $points {
+          lappend far [list [tcl::mathfunc::min {*}[lmap seed $seeds {distance $point $seed}]] $point]
+        }
+        lappend seeds [lindex [lsort -integer -decreasing -index 0 $far] 0 1]
+      }
+      lassign [share_out $points $seeds] choice seeds
+      while {$limit > 0} {
+        set worst 0
+        foreach point $points index $choice {
+          if {[distance $point [lindex $seeds $index]] > $worst} {
+            set worst [distance $point [lindex $seeds $index]]
+            set farthest $point
+          }
+        }
+        if {$worst <= $limit || [llength $drivers] >= [llength $points]} {
+          break
+        }
+        set model [lindex $drivers 0]
+        set name clock_branch_$added
+        set driver [odb::dbInst_create $block [$model getMaster] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$driver findITerm A] connect [[$model findITerm A] getNet]
+        [$driver findITerm Y] connect $net
+        lappend drivers $driver
+        incr added
+        lassign [share_out $points [concat $seeds [list $farthest]]] choice seeds
+      }
+
+      set index 0
+      foreach driver $drivers seed $seeds {
+        set group {}
+        foreach point $points owner $choice {
+          if {$owner == $index} {
+            lappend group $point
+          }
+        }
+        incr index
+        $driver setLocation {*}$seed
+        $driver setPlacementStatus PLACED
+
+        # the tree builder's dummy loads go with their driver
+        foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && ![dict exists $loads $load] && [[$load findITerm Y] getNet] eq "NULL"} {
+            $load setLocation {*}$seed
+          }
+        }
+        dict set next $driver $source
+        if {![llength $group]} {
+          continue
+        }
+        set reach [tcl::mathfunc::max {*}[lmap point $group {distance $point $seed}]]
+        puts [format "clock branch: %s to (%.1f, %.1f), %d loads, farthest %.1f um" [$driver getName] \
+          [ord::dbu_to_microns [lindex $seed 0]] [ord::dbu_to_microns [lindex $seed 1]] [llength $group] \
+          [ord::dbu_to_microns $reach]]
+      }
+      foreach iterm $members index $choice {
+        set net [[[lindex $drivers $index] findITerm Y] getNet]
+        if {[$iterm getNet] ne $net} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+    }
+    set loads $next
+    set limit 0
+  }
+}

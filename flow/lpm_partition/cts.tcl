@@ -15,9 +15,12 @@ set_wire_rc -clock -layer M5
 
 # clock tree
 set detached [detach_macro_clocks clk]
+# The H-tree stops splitting once a branch has fewer than 15 leaves. With
+# the builder's own clustering the register tree had 27 or 28 leaves, so one
+# level, and each branch buffer drove half the block (P12). Clusters of at most
+# 12 give the 413 register-tree sinks over 30 leaves and a second level.
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
-hang_macro_clocks $detached clk
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 50 -repair_clock_nets
 
 # clock repeaters
 # The clock net repair leaves a repeater where it splits the net, which put
@@ -45,6 +48,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   puts [format "clock repeater: %s to the centroid of %d pins" [$inst getName] [llength $points]]
   $inst setLocation $x $y
 }
+regroup_clock_tree clk 25
+attach_stray_loads 50
+hang_macro_clocks $detached clk
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which the tree has now set.

@@ -19,7 +19,12 @@ set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density 0.6
 unset_case_analysis [get_ports scan_en]
 unset_dont_touch [get_nets scan_en]
-puts "global_place: scan_en tree of [buffer_tree scan_en {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {16 4}] buffers"
+
+# Budget revision 2 leaves scan_en 366 ps inside, against the 400 ps that the
+# tree of fanout 4 above the leaves took. A fanout of 8 saves a level. The
+# clock gates check their enable at their own clock, which reaches them about
+# 150 ps before the flops, so their SE pins join the tree two levels up.
+puts "global_place: scan_en tree of [buffer_tree scan_en {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {16 8} {ICG* 2}] buffers"
 report_design_area
 
 # scan chains
