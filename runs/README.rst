@@ -414,6 +414,39 @@ reached or the figure was not measured.
      - ``-``
      - 3,165.9 at global route
      - `Partition clock tree on P12's inputs <partition_cts.rst>`_
+   * - P14
+     - lpm_partition
+     - global route, corrected revision 2 rows, tree of release 1.0,
+       stopped in detailed routing
+     - -38.1
+     - -6,548.7
+     - -26.0
+     - 0
+     - ``-``
+     - 3,422.3 at global route
+     - `Partition clock tree on the corrected rows <partition_tree2.rst>`_
+   * - P15
+     - lpm_partition
+     - global route on P14's placement, tree regrouped by place, stopped
+       in detailed routing
+     - -62.9
+     - -33,644.6
+     - +6.7
+     - ``-``
+     - ``-``
+     - 3,014.5 at global route
+     - `Partition clock tree on the corrected rows <partition_tree2.rst>`_
+   * - P16
+     - lpm_partition
+     - GDS, whole sign-off on the corrected rows, tree regrouped by
+       place, faster ``scan_en`` tree
+     - +3.3 (sign-off +89.7)
+     - 0.0
+     - +1.3 (sign-off +1.3)
+     - 0
+     - 0
+     - 3,021.5
+     - `Partition clock tree on the corrected rows <partition_tree2.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and

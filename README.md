@@ -40,7 +40,7 @@ are in `runs/` (`runs/rebuild3.rst` for C3 and C5).
 | Partition utilization | 54 % at first placement | 54.93 % | P8 (the same floorplan in P13) |
 | Top outline | die at most 97,000 um2 | 96,149 um2 | T13 |
 | Top channels | at most 10 um | 9.89 um spine, 7.88 um west-east | T13 |
-| Port budgets in place | revision 2 at every partition port in all four places | all but `rst_n` inside (243.0 to 245.2 ps against 242.9 ps, all four copies) and `scan_in`, `scan_en` outside at the east copies (up to 465.7 ps against 442 ps) | P13 + T13 |
+| Port budgets in place | revision 2 at every partition port in all four places | all but `scan_en` inside against the rows as corrected from C5 (384.2 to 400.7 ps against 365.9 ps, all four copies, from P13's `scan_en` tree) | P13 + T13 |
 | Routing layers | partition M1-M6; top M1-M7, power M8-M9 | met at both levels, with no router violation | P13, T13 |
 | SLVT share | at most 28 % of cells | 5.91 % partition, 3.78 % top, 5.63 % flat | P13, T13 |
 | Static IR drop | 3 %: 0.75 % partition, 2.25 % top | partition 0.66 % VDD, 0.70 % VSS; top by the stand-in 1.58 % VDD, 2.04 % VSS, so 2.25 % and 2.75 % together. Sign-off reads 6.27 % and 8.46 % at the top, with each partition's current at one node | P13, T13 |
@@ -65,8 +65,8 @@ Open (`signoff/pending` holds each item with its figure and cause):
 - Top setup: -8.3 ps on 4 endpoints at SS. The maintenance master's event register in the spine feeds the command engine's counter adder over 290 ps of repeated wire, and `rst_n` reaches the register file's CMD word through hold buffers that the core reset register and the AXI path need (-6.7 ps).
 - Top hold: -3.1 ps at FF on 3 scan hops from the south ingress into the command engine. The ECO stage clears such misses and the slew pins (run E4 on C3), but on E4 it took the reset gate's setup to -17.0 ps, and the top's stage is not in the chain. After release 1.0 the partition's stage went into the chain, routing the whole routed design with untouched nets keeping their wires (run E3, 0 markers); no clean rebuild has run with it yet.
 - Flat timing: setup -8.3 ps and hold -3.4 ps, on the same paths inside the top.
-- Partition clock tree: with C3's `rst_n` rows the partition (C4's P12) missed port skew (74 ps), because one branch of the register tree drove far leaves and eight SRAM clock buffers (150 ps of slew). A tree change cleared that on P12's placement but failed VDD drop and one hold endpoint (X1), so it is not in the flow.
-- Per-context budgets: `rst_n` inside by up to 2.3 ps in all four copies, because revision 2 still carries the unregistered reset's 619 ps outside; rows taken from C3 gave a partition whose clock tree missed its port skew (C4), so they were set back. The east copies' `scan_in` and `scan_en` miss outside by up to 23.7 ps.
+- Partition clock tree: with C3's `rst_n` rows the partition (C4's P12) missed port skew (74 ps), because one branch of the register tree drove far leaves and eight SRAM clock buffers (150 ps of slew), and P14 did the same on the corrected rows (port registers up to 102 ps late at global route). The flow now shares the leaves out between branch buffers by place (P16 signs off on the corrected rows with 21.7 ps of port skew and 0.63 % drop). No clean rebuild of both levels has run with it yet.
+- Per-context budgets: revision 2 was corrected from C5's flat timing (`rst_n` 165 ps outside instead of C2's 619 ps, `scan_en` 496 ps, `scan_in` 491 ps, `scan_out` 600 ps). Against the corrected rows C5 misses only `scan_en` inside, by up to 34.8 ps in all four copies, since P13's `scan_en` tree takes 384.2 to 400.7 ps of the 365.9 ps. P16 builds a faster tree, 362.6 ps inside on its own timing, and has not been placed in the top yet.
 - Top IR drop and `M4.W.3` DRC markers, faults of the command: sign-off sets each partition's current at one node (6.27 % and 8.46 %), and the deck sees the SRAMs' M4 pins without their layout (4,498 markers, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass.
 - The top's hand-off Liberty states clock insertion figures that do not match its tree: the latest at SS is 205 ps against a flop mean near 500 ps, and the FF maximum lies above the SS one. The integration notes say what to balance to instead.
 - After release 1.0 the top's grid gained short VSS straps over the spine channel, where C3 had read 2.30 % (run I3, an estimate on C3's layout); no clean rebuild has run with them yet.
