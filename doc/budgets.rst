@@ -228,7 +228,8 @@ case analysis lifted, as the flow times it. C2 read 431.0 ps outside at
 
 The ``scan_en`` row leaves less inside than P13 takes: C5 reads 384.2 to
 400.7 ps inside the four copies, against 365.9 ps. A partition built to this
-row needs a faster ``scan_en`` tree than P13's. Every other inside share is
+row needs a faster ``scan_en`` tree than P13's. P16's tree takes 362.6 ps on
+the partition's own timing (*Partition clock tree on the corrected rows*). Every other inside share is
 above what C5 reads (at most 273.9 ps, at ``lane_in_*``).
 
 In mode ``shift`` the period is 10 ns, the scan flops' data checks are off,
