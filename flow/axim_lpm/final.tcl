@@ -4,7 +4,7 @@ source flow/axim_lpm/clocks.tcl
 source flow/axim_lpm/reports.tcl
 read_libraries -vts {LVT SLVT} -corners {slow fast} -macros {fakeram7_256x32} \
   -blocks [list [list $::env(TOP_PARTITION_LEF) $::env(TOP_PARTITION_SLOW) $::env(TOP_PARTITION_FAST)]]
-read_db build/axim_lpm/7_route.odb
+read_db build/axim_lpm/7_eco.odb
 set_kit_dont_use
 set ::clock_tree_built 1
 read_sdc constraints/axim_lpm/func.sdc

@@ -77,7 +77,7 @@ axim_lpm-image: axim_lpm-place
 	  env QT_QPA_PLATFORM=offscreen $(call TOP_OPENROAD,image) -gui $(TOP_FLOW)/image.tcl
 
 TOP_STAGE_TCL := $(TOP_COMMON) flow/common/port_clock.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/reports.tcl \
-  constraints/axim_lpm/func.sdc
+  $(TOP_FLOW)/reset_gate.tcl constraints/axim_lpm/func.sdc
 
 axim_lpm-cts: axim_lpm-place
 	$(STAGE) $(TOP_BUILD)/stamps/cts $(TOP_BUILD)/4_place.odb $(TOP_VIEWS) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_TCL) \
@@ -127,11 +127,8 @@ axim_lpm-eco: axim_lpm-eco-flat
 	  $(TOP_FLOW)/eco.tcl $(TOP_STAGE_TCL) -- \
 	  $(call TOP_OPENROAD,7_3_eco) $(TOP_FLOW)/eco.tcl
 
-# The ECO stage is run by hand on the routed database and is not yet in the
-# chain: its routing, the partition's since run E3, has not been run at the
-# top.
-axim_lpm-final: axim_lpm-route
-	$(STAGE) $(TOP_BUILD)/stamps/final $(TOP_BUILD)/7_route.odb $(TOP_VIEWS) $(TOP_FLOW)/final.tcl $(TOP_STAGE_TCL) -- \
+axim_lpm-final: axim_lpm-eco
+	$(STAGE) $(TOP_BUILD)/stamps/final $(TOP_BUILD)/7_eco.odb $(TOP_VIEWS) $(TOP_FLOW)/final.tcl $(TOP_STAGE_TCL) -- \
 	  $(call TOP_OPENROAD,8_final) $(TOP_FLOW)/final.tcl
 
 # The partitions are streamed from their own layout, one cell placed four
