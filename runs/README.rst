@@ -241,6 +241,16 @@ reached or the figure was not measured.
      - 0 (sign-off)
      - ``-``
      - `ECO on the routed die <eco.rst>`_
+   * - E5
+     - axim_lpm
+     - reset gate kept from hold repair and ECO on T13's clock tree, sign-off timing, electrical, clocks, routing
+     - +17.6 before the ECO (sign-off +27.8)
+     - 0.0
+     - +5.5 before the ECO (sign-off +19.8)
+     - ``-``
+     - 0 (sign-off)
+     - 1,872.3
+     - `ECO on the routed die <eco.rst>`_
    * - I1
      - axim_lpm
      - IR stand-in and mesh study on T8

@@ -4,7 +4,8 @@ ECO on the routed die
 
 Both levels have an ECO stage for the routed database. The partition's is
 in the flow's chain since run E3, and fill reads its ``7_eco.odb``. The
-top's is run by hand (see the end of this record). The routed database is
+top's is in the chain since run E5, and its final stage reads its
+``7_eco.odb``. The routed database is
 extracted in a session of its own (``7_route.spef``), since
 ``extract_parasitics`` rewrites every wire of the database it reads and drops
 the router's patches. The ECO session then reads ``7_route.odb`` with that
@@ -17,7 +18,7 @@ keeps its wire, the router is given the whole routed design, and the result
 is written to ``7_eco.odb``. At the top, hold on paths across a partition's
 edge is judged by flat timing (see below). Run E1 is the partition stage on
 P8 and E2 the top stage on T9, both with the untouched nets held as special
-wires, and E3 is the partition stage as it now stands.
+wires. E3 is the partition stage and E5 the top stage as they now stand.
 
 Partition, E1
 =============
@@ -327,21 +328,88 @@ net carries both the path that needs hold delay and the one that cannot take
 it. Flat timing, IR drop, DRC and the views were not run on E4, and the other
 sign-off items were not run.
 
+Top, E5
+=======
+
+E5 takes the cause found in E4 away and runs the top's stage in the chain.
+The global-route stage now gives the core reset register its own buffer on
+the ``rst_n`` input net, so that its hold buffers sit on a branch of their
+own, and the nets of every setup path from ``rst_n`` into the register
+clock's registers are set ``dont_touch`` during each hold repair, at global
+route and in the ECO (``flow/axim_lpm/reset_gate.tcl``, 82 nets). Hold
+buffers that the CMD word's data pins need then go on the other inputs of
+their multiplexers. The final stage reads ``7_eco.odb``.
+
+E5 started from T13's clock tree database (``5_cts.odb`` of C5, release 1.0,
+the RTL before the counter change) and ran global route, detailed routing,
+extraction, the flat step, the ECO and the final stage by hand with the
+repository's scripts at four threads, beside other runs. Global route took
+14 minutes, detailed routing 53 (0 violations), and the ECO 31, of which
+routing took most::
+
+  reset_gate: 1 registers on a branch of their own
+  6_grt: setup WNS -4.0 ps, TNS -5.9 ps
+  6_grt: hold WNS 20.7 ps, TNS 0.0 ps
+  7_eco_before: setup WNS 17.6 ps, TNS 0.0 ps
+  7_eco_before: hold WNS 5.5 ps, TNS 0.0 ps
+  [INFO RSZ-0046] Found 483 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 605 hold buffers.
+  eco: 74 boundary pins under 25 ps by flat timing, 88 buffers added before them, 0 short
+  eco: 698 cells new or resized, 698 moved, 15 nets ending on a pin at a grid line, 2308 nets to route (1614 wires removed)
+  [INFO DRT-0199]   Number of violations = 0.
+
+``signoff run --only slack,electrical,clocks,routing,placement`` read::
+
+  PASS  placement    4 of 4 items passed, 18 s
+  FAIL  slack        36 of 39 items passed, 52 s
+        fail pending/setup/func/SS: nothing fails under the pending row axim_lpm:slack:setup/func/SS: remove the row
+        fail pending/hold/func/FF: nothing fails under the pending row axim_lpm:slack:hold/func/FF: remove the row
+        fail pending/hold/shift/FF: nothing fails under the pending row axim_lpm:slack:hold/shift/FF: remove the row
+  PASS  electrical   13 of 13 items passed, 52 s
+  PASS  clocks       16 of 16 items passed, 104 s
+  PASS  routing      6 of 6 items passed, 109 s
+
+Slack fails only on the three pending rows that no longer have a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T13
+     - E5
+   * - setup, SS
+     - -8.3 ps, 4 endpoints
+     - +27.8 ps (``rst_n`` to ``u_axil_regs.cmd_word[17]``)
+   * - ``rst_n`` to the CMD word, SS
+     - -6.7 ps
+     - +27.8 ps
+   * - hold, FF
+     - -3.1 ps, 3 endpoints
+     - +19.8 ps
+   * - router markers, sign-off routing
+     - 0
+     - 0
+   * - own cells, cell area
+     - 14,128, 1,822.0 um2
+     - 14,811, 1,872.3 um2
+
+The counter adder path, which T13 missed by 8.3 ps with the same RTL, met
+here without the counter change, so its slack depends on placement and
+routing. The RTL change that shortens it (review row R16) is not in E5.
+Flat timing, IR drop, DRC, LVS, the bench and the views were not run on E5.
+
 Open
 ====
 
 - Routing time. Each of the router's first passes covers every tile of the
   die, whatever the number of nets to route, so E3's routing took 28 min at
-  four threads. C3's full route took 20 min at eight.
-- At the top the stage routes clean and clears slew and hold (E4), and
-  leaves setup on the core reset gate of the register file. Flat timing and
-  the top's whole sign-off after an ECO are still to come.
+  four threads and E5's 31.
 - The restart on DRT-1231 was reached in the second try (the net lost its
   wire and the router started again) but that run was stopped before it
-  ended, and E3 did not need it.
-- Only the routing, placement, timing and electrical checks of sign-off were
-  run on E3's layout: DRC, LVS, IR drop and the views were not.
+  ended, and neither E3 nor E5 needed it.
+- E3 and E5 were judged by the routing, placement, timing and electrical
+  checks of sign-off only. A clean rebuild with both stages in the chain is
+  the first whole sign-off of an ECO database.
 
-``make lpm_partition-fill`` now runs the extraction and the ECO after
-routing. ``make axim_lpm-eco`` runs the top's stage by hand on the routed
-database, and the top's final stage still reads ``7_route.odb``.
+``make lpm_partition-fill`` and ``make axim_lpm-final`` run the extraction
+and the ECO after routing at both levels.
