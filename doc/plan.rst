@@ -1000,17 +1000,13 @@ integration notes*, Port budgets.
 ECO stage
 =========
 
-Both levels have an ECO stage for the routed database, and it is not yet in
-the flow's chain. ``make lpm_partition-eco`` and ``make axim_lpm-eco`` run it
-by hand on ``7_route.odb``, and the partition's fill and the top's final stage
-still read ``7_route.odb``, not the stage's ``7_eco.odb``. It stays out of the
-chain until its routing leaves no marker.
-
-The routed database is first extracted in a session of its own, because
-extraction rewrites every wire of the database it reads and drops the
-router's patches. The ECO session reads the routed database with that SPEF at
-SS and FF and repairs slew and capacitance, setup and hold with the margins
-of the level's global-route stage.
+Both levels have an ECO stage on the routed database, in the flow's chain:
+the partition's fill and the top's final stage read the stage's
+``7_eco.odb``. The routed database is first extracted in a session of its
+own, because extraction rewrites every wire of the database it reads and
+drops the router's patches. The ECO session reads the routed database with
+that SPEF at SS and FF and repairs slew and capacitance, setup and hold with
+the margins of the level's global-route stage.
 
 .. list-table:: ECO repair margins
    :header-rows: 1
@@ -1037,19 +1033,28 @@ At the top, hold on a path across a partition's edge is judged by flat timing
 each copy), because the partition's fast view reads hold at its pins better
 than flat timing does. Each such path under 25 ps is charged to a pin of the
 top, and buffers go in front of that pin in the top only, so that one
-partition layout stays in all four places. New and resized cells are then
-legalized with every other cell locked. Only the nets whose pins changed, the
-nets of moved cells and of the cells beside them, and the nets whose wires on
-M2 or below cross a moved cell are routed again. Every other routed net is
-held as special wires while the router runs and gets its wires back after.
-The stage writes ``7_eco.odb``.
+partition layout stays in all four places.
 
-E1 on P8 cleared its one slew pin with setup at +64.0 ps and hold at
-+4.2 ps, but sign-off's routing check found 67 corner-spacing markers between
-routed and held nets, which the router had not reported. E2 on T9 was stopped
-in detailed routing at 414 violations, so it has no figures after the ECO.
-P13, the partition of release 1.0, needed no ECO, and the top's stage is not
-in the chain, so release 1.0 has no ECO.
+The register file's command gate reads ``rst_n`` itself (Resets), next to the
+core reset register at the west edge, which needs hold delay on the same net.
+At global route the register gets a buffer of its own on the port's net, and
+during every hold repair, at global route and in the ECO, the nets of the
+setup paths from ``rst_n`` into the register clock's registers take no hold
+buffer. The CMD word's data pins then get their hold buffers on the other
+inputs of their multiplexers.
+
+New and resized cells are legalized with every other cell locked. The nets
+whose pins changed or moved, the nets whose M2 or lower wires cross a moved
+cell, and the nets whose wire ends on a pin at a line of the routing grid
+lose their wires. The router is then given the whole design, in which every
+other net keeps its wire, and it stops only where it meets a marker. A pin
+that the repair left alone but that has no access point for its old wire
+stops the router (DRT-1231), and that net then loses its wire too, up to
+three times.
+
+E3 on the partition and E5 on the top routed clean with this (see *ECO on
+the routed die*). E5, from T13's clock tree, read setup +27.8 ps and hold
++19.8 ps at sign-off, where T13 had -8.3 ps and -3.1 ps.
 
 Sizes and margins
 =================
