@@ -263,9 +263,12 @@ and R16 in the routed top at six. The specification now settles each of them.
      - core_reset (keys in the first three cycles after release, and
        results in the first three cycles of a reset). Sign-off of the routed
        top T13 (release 1.0): no path from the port across the spine, and
-       ``rst_n`` through the register file's gate at -6.7 ps, which stays
-       open. Flat timing of C5 reads 84.7 to 139.4 ps outside at the
-       partitions' ``rst_n`` pins (``runs/flat_c5.rst``).
+       ``rst_n`` through the register file's gate at -6.7 ps, where hold
+       buffers of the core reset register sat on the same net. The flow now
+       gives that register its own branch and keeps the gate's nets from
+       hold repair, and E5 reads the gate at +27.8 ps. Flat timing of C5
+       reads 84.7 to 139.4 ps outside at the partitions' ``rst_n`` pins
+       (``runs/flat_c5.rst``).
    * - R16
      - The event counters added all 24 event bits of a cycle in one sum and
        registered it at the command engine. In T13 (release 1.0) the path
