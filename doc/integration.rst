@@ -544,25 +544,25 @@ that run, which may be other than a pass.
 Open items
 ==========
 
-The partition is signed off (P10) and the top is not. Each miss below that
-has a figure stands in the pending list of the sign-off configuration with
-that figure and its cause.
+Release 1.0 (C5) has the partition signed off (P13) and the top not (T13).
+Each miss below that has a figure stands in the pending list of the sign-off
+configuration with that figure and its cause.
 
-- Top timing and slew (T10): setup -5.5 ps on one path, from ``rst_n``
-  through the register file's gate on the core reset, hold -4.5 ps at FF on
-  three scan hops in the south ingress, and 56 slew pins at SS on placement
-  repair buffers of long nets.
-- The ECO stage, meant for those misses, runs by hand and is not in the
-  flow's chain, because its routing around held nets left corner-spacing
-  markers (E1).
-- No top has been built on P10's views, or routed whole with the keep-outs
-  under the supply via stacks.
-- Flat timing of P10 in T9 misses hold at FF by 13.0 ps on paths into the
-  top, and reads the ``rst_n`` pin's inside share up to 19.8 ps over revision
-  2 in place. T9 still had the unregistered reset, and no top with the reset
-  registers has been timed flat.
+- Top timing in release 1.0: setup -8.3 ps on the event counters' adder
+  across the spine and -6.7 ps from ``rst_n`` through the register file's
+  gate, hold -3.1 ps at FF on three scan hops into the command engine. The
+  flow since keeps the gate's nets from hold repair and runs the top's ECO
+  stage in the chain (E5 from T13's tree: setup +27.8 ps, hold +19.8 ps),
+  and the command engine registers each partition's event count (review row
+  R16). No clean rebuild of both levels with these has finished yet.
+- Budget revision 2 was corrected from C5's flat timing for ``rst_n``, the
+  scan ports, ``lane_in_*`` and ``mnt_rsp_*`` (*Axim-LPM partition budgets*), and the
+  partition built to it (P16) signs off. Release 1.0's partition predates
+  the correction.
 - Sign-off's IR drop and its ``M4.W.3`` markers on the partitions' SRAM
   supply pins at the top are faults of the tool, with the project's
-  stand-ins in their place. The IR split has not been run on one build.
-- T10's sign-off found nine ``scan_out`` ports with no buffer, and the
-  placement now buffers every output. No top has been built with that yet.
+  stand-ins in their place (``make check-ir-hier``, ``make
+  check-drc-nested``).
+- The partition's fast view gives clock-to-output arcs about 16 ps above its
+  own minimum path at FF. The top's 25 ps hold margin covers it in C5, where
+  every flat hold path through a partition meets.
