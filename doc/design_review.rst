@@ -278,13 +278,15 @@ and R16 in the routed top at six. The specification now settles each of them.
        Two levels of the sum sat by the event registers, ahead of 299.5 ps
        of buffered wire and nine more levels at the engine.
      - medium
-     - The engine registers a count of each partition's six event bits, and
-       each counter adds the four counts in its own cycle. The register
-       stage between the event registers and the counters stays, so no
-       cycle changed.
+     - A register of each partition's event count at the engine, with the
+       four counts added in the counter's cycle, was tried and withdrawn:
+       in C6 its logic crowded the spine's west mouth and the top's global
+       route ended with 180 overflows (GRT-0116). The engine stays as
+       frozen, and the path is met by the flow's ECO stage and by keeping
+       the reset gate from hold repair.
      - errors (counter reads under events, CLEAR under events, events of
-       four or more stages of a partition in one cycle), ecc. Not covered
-       by a layout run yet.
+       four or more stages of a partition in one cycle), ecc. E5 on T13's
+       tree: setup +27.8 ps at sign-off, the counter path among those met.
 
 Protocol model cases
 ====================

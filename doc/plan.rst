@@ -1226,7 +1226,7 @@ the top, 100 % and 100 % at the partition) were made on it. A later change to
 commit and in the review table. From the freeze on, CI also runs coverage at
 both levels.
 
-Two changes were made after the freeze. T9's setup report and flat timing
+One change was made after the freeze, and a second was withdrawn. T9's setup report and flat timing
 showed ``rst_n`` reaching the ingress through 151 ps of spine buffering and
 reaching the east partitions 599.7 ps after the clock, against a budget of
 533.3 ps. The core reset is now registered at the west edge and again beside
@@ -1236,21 +1236,19 @@ cycle after release, and results may still appear in the first two cycles of
 a core reset. The interface, the reset table and the bench were changed with
 it. The reference model has no reset timing and is unchanged.
 
-The second came from T13's setup report of release 1.0. At SS it read -8.3 ps
-from the maintenance master's event register ``uncorrectable_events[22]`` to
-bit 2 of the UNCORRECTABLE counter's addend register
-(``u_cmd_engine.uncorrectable_add``) and -0.3 ps to bit 4, two of the four
-failing endpoints. The CORRECTED addend met by 40.0 ps. The event registers are
-placed at the spine, and the first two levels of the 24-input sum were placed
-with them, so the path crossed the spine on 299.5 ps of buffered wire and then
-took nine more levels at the command engine. The engine now registers a count
-of each partition's six event bits (``corrected_partial`` and
-``uncorrectable_partial``), and each counter adds the four partition counts in
-its own cycle. One register stage still lies between the event registers and
-the counters, so no cycle changed. An event reaches its counter in the same
-cycle as before, and CLEAR still drops the events that reach the counters in
-its own cycle. The bench gained cases in which four or more stages of one
-partition count in the same cycle on each counter, because the earlier cases
-still passed with the high bit of a partition's count held at 0. The rules of
-the interface and the reference model are unchanged, and the new cases are
-listed in *Axim-LPM interface*, Where requests meet.
+The second came from T13's setup report of release 1.0, which read -8.3 ps
+from the maintenance master's event register ``uncorrectable_events[22]``,
+placed at the spine, to bit 2 of the UNCORRECTABLE counter's addend register
+at the command engine, over 299.5 ps of buffered wire and eleven levels of
+the 24-input sum. The engine was changed to register a count of each
+partition's six event bits and to add the four counts in the counter's own
+cycle, with no cycle changed. In the clean rebuild C6 the placer put the
+extra count logic into the west mouth of the spine, beside the maintenance
+bus, and the top's global route ended with 180 overflows there (GRT-0116),
+where the same floorplan with the frozen engine has none. The change was
+therefore withdrawn, and the engine is as frozen. The path is met through
+the flow instead: with the top's ECO stage in the chain and the reset gate
+kept from hold repair, T13's tree reads setup +27.8 ps at sign-off (E5). The
+bench keeps the cases that the change brought, in which four or more stages
+of one partition count in the same cycle on each counter, and they pass on
+the frozen engine.

@@ -51,7 +51,8 @@ module lpm_cmd_engine
   input  logic                              map_init
 );
 
-  localparam int PARTIAL_BITS = $clog2(STAGES_PER_PARTITION + 1);
+  localparam int EVENT_BITS = 4 * STAGES_PER_PARTITION;
+  localparam int COUNT_BITS = $clog2(EVENT_BITS + 1);
   localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES + 1);
 
   typedef enum logic [3:0] {
@@ -500,41 +501,35 @@ module lpm_cmd_engine
   end
 
   // event counters
-  // The event registers sit at the spine, a long wire away from the counters. Only each partition's events are
-  // counted ahead of the register, and the four counts are added in the counter's own cycle.
-  logic [3:0][PARTIAL_BITS-1:0] corrected_sum;
-  logic [3:0][PARTIAL_BITS-1:0] uncorrectable_sum;
-  logic [3:0][PARTIAL_BITS-1:0] corrected_partial;
-  logic [3:0][PARTIAL_BITS-1:0] uncorrectable_partial;
+  logic [COUNT_BITS-1:0] corrected_sum;
+  logic [COUNT_BITS-1:0] uncorrectable_sum;
+  logic [COUNT_BITS-1:0] corrected_add;
+  logic [COUNT_BITS-1:0] uncorrectable_add;
 
   always_comb begin
     corrected_sum = '0;
     uncorrectable_sum = '0;
-    for (int p = 0; p < 4; p++) begin
-      for (int i = 0; i < STAGES_PER_PARTITION; i++) begin
-        corrected_sum[p] = corrected_sum[p] + PARTIAL_BITS'(corrected_events[p*STAGES_PER_PARTITION + i]);
-        uncorrectable_sum[p] = uncorrectable_sum[p] + PARTIAL_BITS'(uncorrectable_events[p*STAGES_PER_PARTITION + i]);
-      end
+    for (int i = 0; i < EVENT_BITS; i++) begin
+      corrected_sum = corrected_sum + COUNT_BITS'(corrected_events[i]);
+      uncorrectable_sum = uncorrectable_sum + COUNT_BITS'(uncorrectable_events[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      corrected_partial <= '0;
-      uncorrectable_partial <= '0;
+      corrected_add <= '0;
+      uncorrectable_add <= '0;
       corrected_count <= '0;
       uncorrectable_count <= '0;
     end else begin
-      corrected_partial <= corrected_sum;
-      uncorrectable_partial <= uncorrectable_sum;
+      corrected_add <= corrected_sum;
+      uncorrectable_add <= uncorrectable_sum;
       if (clear) begin
         corrected_count <= '0;
         uncorrectable_count <= '0;
       end else begin
-        corrected_count <= corrected_count + 32'(corrected_partial[0]) + 32'(corrected_partial[1])
-                         + 32'(corrected_partial[2]) + 32'(corrected_partial[3]);
-        uncorrectable_count <= uncorrectable_count + 32'(uncorrectable_partial[0]) + 32'(uncorrectable_partial[1])
-                             + 32'(uncorrectable_partial[2]) + 32'(uncorrectable_partial[3]);
+        corrected_count <= corrected_count + 32'(corrected_add);
+        uncorrectable_count <= uncorrectable_count + 32'(uncorrectable_add);
       end
     end
   end
