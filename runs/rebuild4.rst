@@ -1,0 +1,88 @@
+============================
+Clean rebuilds C6 and C7
+============================
+
+Clean rebuild C6
+================
+
+C6 is one ``make signoff`` from a fresh clone of commit ``bf29f9a`` with an
+empty ``build/``, started at 20:56 and not touched, at 8 threads. It carried
+the changes after release 1.0: the per-partition event counts in the command
+engine (review row R16), budget revision 2 as corrected from C5 with the
+partition tree regrouped by place (P16), the reset gate kept from hold repair
+and the top's ECO stage in the chain (E5), and the spine's VSS stubs (I3).
+It ended by itself at 22:59.
+
+The partition (P17) came out as P16, with the same figures at every stage,
+and signed off::
+
+  SIGNOFF PASS lpm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run --release`` on it passed too, with 29 items. P17 read setup
++88.2 ps, hold +1.5 ps at FF, port skew 21.8 ps, IR drop 0.633 %, 21,545
+cells and 3,021.6 um2 of cell area.
+
+The top (T14) stopped in its global-route stage on the first route after the
+clock tree::
+
+  [INFO GRT-0096] Final congestion report:
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              397268         89791           22.60%             1 /  0 / 60
+  M3              461988         96046           20.79%             0 /  1 / 18
+  M4              373203         75845           20.32%             1 /  0 / 32
+  M5              344526         44246           12.84%             0 /  1 /  1
+  M6              259625         57083           21.99%             1 /  0 / 68
+  M7              234948         32054           13.64%             0 /  1 /  1
+  Total          2071558        395065           19.07%             3 /  3 / 180
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The top's sign-off and the project's checks then failed for want of its
+layout. C5's top had no overflow on the same route.
+
+Cause
+-----
+
+141 of the 149 congestion markers lie between x = 20 and 30 um and y = 95
+and 120 um, the west mouth of the spine, where the maintenance bus leaves
+the west strip between the two west partitions. The maintenance master's
+event registers are placed there, beside the partitions' response pins. The
+new count logic of each partition's events sits between those registers and
+the command engine, and the placer put it in the mouth as well.
+
+.. list-table:: Placement of the top, 4_place
+   :header-rows: 1
+
+   * - Figure
+     - C5 (T13)
+     - C6 (T14)
+     - V1
+   * - legalized HPWL
+     - 142,683.7 um
+     - 153,291.4 um
+     - 142,681.2 um
+   * - cells in the spine's west mouth (x < 40 um, within the spine)
+     - 396 + 78 of the master
+     - 491 + 96 of the master
+     - 404 + 79 of the master
+   * - maintenance master's centroid
+     - (22.8, 101.9) um
+     - (31.7, 100.6) um
+     - (22.5, 101.7) um
+
+V1 is C6's commit with the frozen command engine, placed by hand at six
+threads on P17's views. It places as C5 did, with the VSS stubs in its grid,
+and a global route of its placement ended without congestion. A route of
+C6's RTL placed without the stubs (at global placement, on P13's views)
+ended with 12 markers in the same mouth, so the stubs are not the cause.
+
+Fix
+---
+
+The engine's change was withdrawn (commit ``99d8be0``). Its path is met
+through the flow: in E5, with the frozen engine, T13's tree read setup
++27.8 ps at sign-off after the ECO stage, the counter path among the paths
+that met. The bench keeps the cases that came with the change, which pass on
+the frozen engine, and coverage and mutants stay at their bars on it.
+
+Not done in C6: the top's layout, its sign-off, flat timing, the per-context
+check and the IR split. ``make handoff`` was run on the partition alone.
