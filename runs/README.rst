@@ -457,6 +457,26 @@ reached or the figure was not measured.
      - 0
      - 3,021.5
      - `Partition clock tree on the corrected rows <partition_tree2.rst>`_
+   * - P17
+     - lpm_partition
+     - clean rebuild C6, GDS, whole sign-off and release run
+     - +3.1 (sign-off +88.2)
+     - 0.0
+     - +1.5 (sign-off +1.5)
+     - 0
+     - 0
+     - 3,021.6
+     - `Clean rebuilds C6 and C7 <rebuild4.rst>`_
+   * - T14
+     - axim_lpm
+     - clean rebuild C6, stopped at global route on congestion (GRT-0116)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 180
+     - ``-``
+     - ``-``
+     - `Clean rebuilds C6 and C7 <rebuild4.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and
