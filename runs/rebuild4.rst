@@ -69,11 +69,13 @@ the command engine, and the placer put it in the mouth as well.
      - (31.7, 100.6) um
      - (22.5, 101.7) um
 
-V1 is C6's commit with the frozen command engine, placed by hand at six
-threads on P17's views. It places as C5 did, with the VSS stubs in its grid,
-and a global route of its placement ended without congestion. A route of
-C6's RTL placed without the stubs (at global placement, on P13's views)
-ended with 12 markers in the same mouth, so the stubs are not the cause.
+V1 is C6's commit with the frozen command engine, built by hand through the
+clock tree at four threads on P17's views. It places as C5 did, with the VSS
+stubs in its grid, and the route that stopped C6 ended on V1's tree with no
+overflow, 13 extra iterations and 174,832 um of wire (C6: 180 overflows
+after 50 iterations, 259,750 um). A global route of C6's RTL placed without
+the stubs (on P13's views, before the tree) ended with 12 markers in the same
+mouth, so the stubs are not the cause.
 
 Fix
 ---
