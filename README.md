@@ -62,7 +62,7 @@ Closed:
 - Hand-off views of both levels with their manifests (`runs/handoff/`), made from the databases that sign-off judged.
 
 Open (`signoff/pending` holds each item with its figure and cause):
-- Top setup and hold. Release 1.0's top (T13) misses setup by 8.3 ps (the event counters' adder across the spine, and `rst_n` into the register file's CMD word through hold buffers) and hold by 3.1 ps at FF on 3 scan hops. After the release the flow keeps the reset gate's nets from hold repair and runs the top's ECO stage in the chain: T13's clock tree taken through both reads setup +27.8 ps and hold +19.8 ps at sign-off (run E5), and the slack rows are off the pending list. No clean rebuild of both levels with these has finished yet.
+- Top setup and hold. Release 1.0's top (T13) misses setup by 8.3 ps (the event counters' adder across the spine, and `rst_n` into the register file's CMD word through hold buffers) and hold by 3.1 ps at FF on 3 scan hops. After the release the flow keeps the reset gate's nets from hold repair and runs the top's ECO stage in the chain: T13's clock tree taken through both reads setup +27.8 ps and hold +19.8 ps at sign-off (run E5), and the slack rows are off the pending list. The clean rebuild C6 signed off its partition (P17, also under the release bars) but stopped in the top's global route with 180 overflows in the spine's west mouth, where a change of the command engine's counters had put its logic; that change is withdrawn (`runs/rebuild4.rst`). No clean rebuild has yet finished a top with the new flow.
 - Flat timing: release 1.0 reads setup -8.3 ps and hold -3.4 ps on the same paths inside the top. Flat timing now also reports the worst paths inside, into and out of each partition copy.
 - Partition clock tree: with C3's `rst_n` rows the partition (C4's P12) missed port skew (74 ps), because one branch of the register tree drove far leaves and eight SRAM clock buffers (150 ps of slew), and P14 did the same on the corrected rows (port registers up to 102 ps late at global route). The flow now shares the leaves out between branch buffers by place (P16 signs off on the corrected rows with 21.7 ps of port skew and 0.63 % drop). No clean rebuild of both levels has run with it yet.
 - Per-context budgets: revision 2 was corrected from C5's flat timing (`rst_n` 165 ps outside instead of C2's 619 ps, `scan_en` 496 ps, `scan_in` 491 ps, `scan_out` 600 ps). Against the corrected rows C5 misses only `scan_en` inside, by up to 34.8 ps in all four copies, since P13's `scan_en` tree takes 384.2 to 400.7 ps of the 365.9 ps. P16 builds a faster tree, 362.6 ps inside on its own timing, and has not been placed in the top yet.
