@@ -827,9 +827,10 @@ in *Axim-LPM integration notes*, Power. In the strips and the west-east channel,
 whose rows the partitions' straps miss, one M7 pair runs down the middle of
 the east strip and of the channel, and two down the west strip, over the
 free-map SRAM and over the rows beside it. Along the spine the partitions'
-VSS straps leave gaps of up to 21.6 um, so each VSS gap wider than the widest
-VDD gap gets an M7 stub across the spine channel only, over a VSS M5 strap of
-the partition (I3). The M7 straps reach the M2 rails
+VSS straps leave gaps of up to 21.6 um. M7 stubs across the spine channel in
+those gaps (I3) were built once, in C7, and their copied via stacks broke the
+deck's rule that M5 and M6 may not bend (196 markers each, all at the stubs),
+so the grid has none. The M7 straps reach the M2 rails
 through via stacks and the partitions' M6 straps through via arrays. The
 free-map SRAM has a grid of its own, M5 straps over its M4 supply pins and M6
 straps up to its M7 pair. Every M2 rail must carry a via up, and the grid

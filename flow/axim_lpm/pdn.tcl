@@ -21,8 +21,6 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "lpm_partition"} {
     lappend partition_x [microns [[$inst getBBox] xMin]]
-    lappend partition_tops [[$inst getBBox] yMax]
-    lappend partition_bottoms [[$inst getBBox] yMin]
     set partition_width [microns [$master getWidth]]
   } elseif {[$master getName] eq "fakeram7_256x32"} {
     set memory_box [$inst getBBox]
@@ -183,88 +181,6 @@ add_pdn_connect -grid memory -layers {M5 M6}
 add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
-
-# VSS stubs across the spine
-# Over a partition VSS has 12 M7 straps to VDD's 18, so along the spine its
-# stacks stand up to 21.6 um apart, and two clock buffers sharing one VSS rail
-# midway took most of the top's drop share. Every VSS gap wider than the widest
-# VDD gap gets an M7 stub across the spine over the partition's VSS M5 strap
-# nearest its middle, with a copy of the nearest VSS strap's stacks there. The
-# stubs end at the partitions' edges, and the partition has no spine pins over
-# its M5 pairs.
-set power_local [lsort -real [dict get $partition_straps VDD]]
-set ground_local [lsort -real [dict get $partition_straps VSS]]
-set widest 0.0
-foreach west [lrange $power_local 0 end-1] east [lrange $power_local 1 end] {
-  set widest [expr {max($widest, $east - $west)}]
-}
-set stub_local {}
-foreach west [lrange $ground_local 0 end-1] east [lrange $ground_local 1 end] {
-  if {round(($east - $west - $widest) * $dbu) <= 0} {
-    continue
-  }
-  set middle [expr {($west + $east) / 2}]
-  set best {}
-  foreach x [lsort -real -unique [dict get $m5_x VSS]] {
-    if {$x <= $west || $x >= $east} {
-      continue
-    }
-    set clear 1
-    foreach power $power_local {
-      if {abs($power - $x) < $strap_width + $strap_spacing} {
-        set clear 0
-      }
-    }
-    if {$clear && ($best eq "" || abs($x - $middle) < abs($best - $middle))} {
-      set best $x
-    }
-  }
-  if {$best eq ""} {
-    error "pdn: no VSS M5 strap clear of VDD between [expr {$west - $partition_x0}] and [expr {$east - $partition_x0}] um"
-  }
-  lappend stub_local [list $best [expr {$best - $west < $east - $best ? $west : $east}]]
-}
-
-set spine_y0 [tcl::mathfunc::min {*}$partition_tops]
-set spine_y1 [tcl::mathfunc::max {*}$partition_bottoms]
-set ground [$block findNet VSS]
-set stub_wire [odb::dbSWire_create $ground ROUTED]
-set half [expr {round($strap_width * $dbu / 2)}]
-set stub_vias 0
-foreach x [list $west_x $east_x] {
-  foreach stub $stub_local {
-    lassign $stub local_x strap_x
-    set stub_x [expr {round(($x + $local_x - $partition_x0) * $dbu)}]
-    set strap_x [expr {round(($x + $strap_x - $partition_x0) * $dbu)}]
-    odb::dbSBox_create $stub_wire [[ord::get_db_tech] findLayer M7] [expr {$stub_x - $half}] $spine_y0 \
-      [expr {$stub_x + $half}] $spine_y1 STRIPE
-    set layers {}
-    foreach swire [$ground getSWires] {
-      if {$swire eq $stub_wire} {
-        continue
-      }
-      foreach box [$swire getWires] {
-        if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
-          continue
-        }
-        set via_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set via_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {abs($via_x - $strap_x) > 2 || $via_y < $spine_y0 || $via_y > $spine_y1} {
-          continue
-        }
-        odb::dbSBox_create $stub_wire [$box getBlockVia] [expr {$via_x + $stub_x - $strap_x}] $via_y STRIPE
-        lappend layers [[[$box getBlockVia] getBottomLayer] getName]
-        incr stub_vias
-      }
-    }
-    if {"M2" ni $layers || "M7" ni $layers} {
-      error "pdn: the VSS strap at [microns $strap_x] um has no stack or no M8 via in the spine"
-    }
-  }
-}
-puts [format "pdn: VSS stubs across the spine at %s um from each partition's origin, %d vias" \
-  [join [lmap stub $stub_local {format %.3f [expr {[lindex $stub 0] - $partition_x0}]}] ", "] $stub_vias]
-
 check_power_grid -net VDD
 check_power_grid -net VSS
 

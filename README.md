@@ -68,7 +68,7 @@ Open (`signoff/pending` holds each item with its figure and cause):
 - Per-context budgets: revision 2 was corrected from C5's flat timing (`rst_n` 165 ps outside instead of C2's 619 ps, `scan_en` 496 ps, `scan_in` 491 ps, `scan_out` 600 ps). Against the corrected rows C5 misses only `scan_en` inside, by up to 34.8 ps in all four copies, since P13's `scan_en` tree takes 384.2 to 400.7 ps of the 365.9 ps. P16 builds a faster tree, 362.6 ps inside on its own timing, and has not been placed in the top yet.
 - Top IR drop and `M4.W.3` DRC markers, faults of the command: sign-off sets each partition's current at one node (6.27 % and 8.46 %), and the deck sees the SRAMs' M4 pins without their layout (4,498 markers, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass.
 - The top's hand-off Liberty of release 1.0 states only the arrival at the partitions' clock pins as the `clk` insertion (183.8 to 205.3 ps at SS). After release 1.0 the hand-off step writes the whole latency into those arcs (316.6 to 485.5 ps at SS on C5's T13, in the integration notes); no `make handoff` has run with it yet.
-- After release 1.0 the top's grid gained short VSS straps over the spine channel, where C3 had read 2.30 % (run I3, an estimate on C3's layout); no clean rebuild has run with them yet.
+- Short VSS stubs over the spine channel (run I3, an estimate of 2.30 % to 1.92 % on C3's layout) were built once, in C7, where their via stacks gave 196 markers each of `M5.AUX.3` and `M6.AUX.3` (M5 and M6 may not bend), all at the stubs. They are out of the grid again; C5 without them read 2.04 % on VSS by the stand-in.
 - The partition's fast view gives clock-to-output arcs about 16 ps above its own minimum path at FF, which the top's 25 ps hold margin covers in C5 (flat hold misses only inside the top).
 
 ## RTL freeze
