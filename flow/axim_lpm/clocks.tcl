@@ -197,6 +197,64 @@ proc hang_memory_clock {pairs port} {
 # against the latest leaf at a port gets one more buffer after its driver,
 # round by round, which narrows the spread from below. The target stays that
 # of the first round, since a buffer can take a leaf past it.
+# A register that the tree builder leaves on a net that also feeds clock
+# buffers sits at the end of a branch wire. In C7 u_ingress0.lane_valid hung
+# on a branch net from the spine to the north-west leaves, about 100 um of
+# wire, and read 167 ps of clock slew at TT. Each such register moves to the
+# nearest leaf, a buffer that drives registers only, and the leaves are
+# balanced after.
+proc registers_off_branches {} {
+  set leaves {}
+  set branch_registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set buffers 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_register_clock $iterm]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      }
+    }
+    if {[llength $registers] && !$buffers} {
+      lappend leaves $inst
+    } elseif {$buffers} {
+      lappend branch_registers {*}$registers
+    }
+  }
+  foreach iterm $branch_registers {
+    set register [$iterm getInst]
+    lassign [$register getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      if {[lindex [clock_source $leaf] 0] ne [lindex [clock_source [[[$iterm getNet] getFirstOutput] getInst]] 0]} {
+        continue
+      }
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts [format "cts: %s off a branch net, now on %s at %.1f um" [$register getName] [$nearest getName] \
+      [ord::dbu_to_microns $best]]
+  }
+}
+
 proc equalize_leaves {clock master tolerance rounds} {
   set ports {}
   foreach pin [port_registers] {

@@ -31,6 +31,7 @@ foreach pair $detached {
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 hang_memory_clock $memory_clock clk
+registers_off_branches
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 equalize_leaves clk BUFx12f_ASAP7_75t_L 10 8
