@@ -88,3 +88,88 @@ the frozen engine, and coverage and mutants stay at their bars on it.
 
 Not done in C6: the top's layout, its sign-off, flat timing, the per-context
 check and the IR split. ``make handoff`` was run on the partition alone.
+
+Clean rebuild C7
+================
+
+C7 is one ``make signoff`` from a fresh clone of commit ``9c7f10a`` with an
+empty ``build/``, started at 23:03 and not touched, at 8 threads. It is C6
+with the command engine as frozen. The partition (P18) took 34 minutes to
+GDS, and the top (T15) took from 23:38 to 00:51: 16 minutes of global route
+with no overflow, 26 of detailed routing (5,122 violations to 0) and 26 of
+ECO, whose routing also ended at 0.
+
+P18 signed off as P17 did, and so did its release run::
+
+  SIGNOFF PASS lpm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's sign-off read::
+
+  PASS  slack        36 of 36 items passed, 60 s
+  FAIL  clocks       14 of 16 items passed, 110 s
+        fail slew/func/TT: 166.81 ps (at most 60), u_ingress0.lane_valid$_SDFF_PN0_/CLK; 1 of 1640 pins over
+        fail slew/shift/TT: 166.81 ps (at most 60), u_ingress0.lane_valid$_SDFF_PN0_/CLK; 1 of 1640 pins over
+  OPEN  ir           0 of 2 items passed, 280 s
+  PASS  lvs          7 of 7 items passed, 299 s
+  FAIL  drc          3 of 6 items passed, 691 s
+        fail rule/M5.AUX.3: 196 of 'M5 may not bend' at (71.28, 105.28) in axim_lpm, ...
+        fail rule/M6.AUX.3: 196 of 'M6 may not bend' at (71.28, 105.28) in axim_lpm, ...
+  FAIL  record       16 of 20 items passed, 0 s
+  SIGNOFF FAIL axim_lpm (not signed off): 26 passed; failed: drc, clocks, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --release`` on the top ended ``SIGNOFF FAIL axim_lpm (not
+signed off): 26 passed; failed: ir, drc, clocks, record``. The record item
+compares with C5's figures, and ``signoff run --record`` on placement,
+routing, slack and power took C7's into ``runs/signoff.csv``.
+
+.. list-table:: The top in C5 and C7, sign-off
+   :header-rows: 1
+
+   * - Figure
+     - C5 (T13)
+     - C7 (T15)
+   * - setup, SS
+     - -8.3 ps, 4 endpoints
+     - +30.9 ps
+   * - hold, FF
+     - -3.1 ps, 3 endpoints
+     - +21.7 ps
+   * - clock pin slew, TT
+     - met
+     - 166.8 ps at one pin
+   * - ``M5.AUX.3``, ``M6.AUX.3``
+     - none
+     - 196 and 196
+   * - router markers
+     - 0
+     - 0
+   * - own cells, cell area
+     - 14,128, 1,822.0 um2
+     - 15,818, 1,972.7 um2
+   * - port skew, SS
+     - ``-``
+     - 24.7 ps
+
+The timing items that failed C5 pass: the reset gate kept from hold repair
+and the ECO in the chain do at the top what E5 did on T13's tree.
+
+Two new misses
+--------------
+
+Every ``M5.AUX.3`` and ``M6.AUX.3`` marker lies at one of the VSS stubs
+across the spine (x = 38, 71, 249, 281 um and their copies), where the stub's
+copied via stacks meet the partitions' straps. The stubs (I3) were first
+built in C7. They are out of the grid now (commit ``d64dc22``); C5 without
+them read 2.04 % on VSS by the stand-in.
+
+``u_ingress0.lane_valid`` was left by the tree builder on a branch net, not a
+leaf: its driver stood in the spine at (78.6, 111.5) um and fed six leaf
+buffers in the north-west corner as well as the register, at (12.5, 192.8)
+um. The leaf balancing then put its delay buffers on that whole branch net.
+The tree stage now moves such a register to the nearest leaf before the
+leaves are balanced (commit ``ef6c160``). Run again by hand on C7's placement
+at 8 threads, the stage put ``lane_valid`` on ``clkbuf_leaf_55_clk_regs``
+9.6 um away, with 8,632 own cells against 8,802 and a mean flop arrival of
+477.9 ps at SS against 518.6. Routing and sign-off were not run on it.
+
+No clean rebuild has run with either fix.
