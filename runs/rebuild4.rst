@@ -135,7 +135,7 @@ routing, slack and power took C7's into ``runs/signoff.csv``.
      - -3.1 ps, 3 endpoints
      - +21.7 ps
    * - clock pin slew, TT
-     - met
+     - 27.8 ps at most
      - 166.8 ps at one pin
    * - ``M5.AUX.3``, ``M6.AUX.3``
      - none
@@ -147,7 +147,7 @@ routing, slack and power took C7's into ``runs/signoff.csv``.
      - 14,128, 1,822.0 um2
      - 15,818, 1,972.7 um2
    * - port skew, SS
-     - ``-``
+     - 24.1 ps
      - 24.7 ps
 
 The timing items that failed C5 pass: the reset gate kept from hold repair
