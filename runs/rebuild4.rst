@@ -173,3 +173,56 @@ at 8 threads, the stage put ``lane_valid`` on ``clkbuf_leaf_55_clk_regs``
 477.9 ps at SS against 518.6. Routing and sign-off were not run on it.
 
 No clean rebuild has run with either fix.
+
+The project's checks
+--------------------
+
+``make checks`` ran on P18 placed four times in T15. Scan flush (20 chains,
+17,068 flops), four-state reset, SLVT share (6.93 % partition, 3.40 % top,
+6.38 % flat), channels, the DRC stand-in (4,745 ``M4.W.3`` markers, none off
+the SRAMs' M4 supply pins) and the IR stand-in and split passed::
+
+  ir_split: VDD partition 0.63 % (share 0.75 %), top 1.52 % (share 2.25 %), together 2.15 % (limit 3.00 %) pass
+  ir_split: VSS partition 0.58 % (share 0.75 %), top 1.97 % (share 2.25 %), together 2.55 % (limit 3.00 %) pass
+
+Flat timing missed hold at FF in ``func`` by 2.0 ps on two key inputs into
+``u_ingress0``, and met everything else::
+
+  flat_timing: func  slow  setup worst     44.5 ps, total        0.0 ps met
+  flat_timing: func  slow  hold  worst      9.0 ps, total        0.0 ps met
+  flat_timing: func  fast  setup worst    230.7 ps, total        0.0 ps met
+  flat_timing: func  fast  hold  worst     -2.0 ps, total       -2.5 ps FAIL
+  flat_timing: shift slow  hold  worst     10.6 ps, total        0.0 ps met
+  flat_timing: shift fast  hold  worst      6.9 ps, total        0.0 ps met
+  flat_timing: func  fast  u_lane0_west setup inside   379.0 setup in   452.8 setup out   517.2 hold inside     1.5 hold in    40.2 hold out    22.1
+  flat_timing: func  fast  u_lane0_east setup inside   379.1 setup in   353.7 setup out   340.7 hold inside     1.5 hold in    45.0 hold out    23.8
+
+The two key inputs count their input delay from a register inside a
+partition, so the top's own sign-off, which times the partition by its view,
+reads them with margin, and the ECO judges by flat timing only the paths
+across a partition's edge. Every path inside, into and out of each copy
+meets.
+
+The per-context check passed the setup side of every port in all four
+copies in both modes, ``scan_en`` included (358.4 ps inside of 365.9 ps in
+the west copies). It missed the hold side at outputs: ``mnt_rsp_*`` in the
+west copies down to -69.2 ps outside in ``func`` and -74.6 ps in ``shift``
+against the -63 ps minimum, and ``lane_out_*`` in the east copies down to
+-48.5 ps against -44 ps, 30 misses in ``func`` and 45 in ``shift``. The
+minimums came from C5, and C7's top clocks the registers that capture those
+outputs later against the partitions than C5's did (mean flop arrival at FF
+316.3 ps at the top, 305.3 and 316.6 ps in the west and east copies).
+
+``make check-handoff`` passed at both levels (14 and 12 files), with the
+top's views made from the database that sign-off judged, and its Liberty now
+states the whole clock latency (``clk`` 371.1 to 526.0 ps at SS).
+
+Open after C7
+-------------
+
+- The two new misses of the top, fixed in the flow since C7 but not yet
+  rebuilt: the register on a branch net and the stubs.
+- Flat hold at FF on the key inputs (-2.0 ps): the ECO's flat step should
+  take the top's input ports whose delay counts from a partition register.
+- The hold side of the per-context check at ``mnt_rsp_*`` and ``lane_out_*``.
+- The tool rows, unchanged with signoff 1.6d.
