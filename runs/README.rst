@@ -477,16 +477,36 @@ reached or the figure was not measured.
      - ``-``
      - ``-``
      - `Clean rebuilds C6 and C7 <rebuild4.rst>`_
+   * - P18
+     - lpm_partition
+     - clean rebuild C7, GDS, whole sign-off and release run
+     - +2.7 (sign-off +92.9)
+     - 0.0
+     - +1.5 (sign-off +1.5)
+     - 0
+     - 0
+     - 3,021.4
+     - `Clean rebuilds C6 and C7 <rebuild4.rst>`_
+   * - T15
+     - axim_lpm
+     - clean rebuild C7, GDS, whole sign-off, release run and hand-off
+     - +9.3 at global route (sign-off +30.9)
+     - 0.0
+     - +21.5 at global route (sign-off +21.7)
+     - 0
+     - 0 (sign-off 196 and 196 stub markers)
+     - 1,972.7
+     - `Clean rebuilds C6 and C7 <rebuild4.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and
 ``make axim_lpm-image``. ``lpm_partition_route.png`` is the routed partition
-of P13 and ``axim_lpm_route.png`` the routed top of T13 (C5, release 1.0), drawn by ``make
+of P18 and ``axim_lpm_route.png`` the routed top of T15 (C7), drawn by ``make
 lpm_partition-route-image`` and ``make axim_lpm-route-image``. Each is copied
 here. The project's own checks on T6 and P5 are in `Checks <checks.rst>`_. From P3 on, areas are standard cells after the clock tree and hold
 repair.
 
 ``handoff/lpm_partition.manifest.tsv`` and ``handoff/axim_lpm.manifest.tsv``
-are copies of the manifests that ``flow/handoff/manifest`` wrote in C5's
-``make handoff``: each hand-off file with its size, SHA-256, the database it
+are copies of the manifests that ``flow/handoff/manifest`` wrote in C7's
+hand-off: each hand-off file with its size, SHA-256, the database it
 was made from and its run. ``make check-handoff`` passed on both levels.
