@@ -905,9 +905,10 @@ therefore shared out again by place. Each goes to the nearest branch buffer,
 each branch buffer goes to the centroid of its leaves, and a branch buffer is
 added where a leaf would still be more than 25 um away. The level above is
 shared out the same way. A register more than 50 um from its leaf then moves
-to the nearest leaf under the same gate and at the same depth. In P16 the
-port registers were then within -10.2 to +11.7 ps of the mean at global
-route.
+to the nearest leaf under the same gate and at the same depth. In P16, and
+again in P18 of the clean rebuild C7, the port registers were then within
+-10.2 to +11.7 ps of the mean at global route, and P18's sign-off read 22.0 ps
+of port skew.
 
 The tree builder's net repair
 leaves a repeater wherever it splits a long clock net, and each one is moved
@@ -918,8 +919,8 @@ with the repeaters moved, had its port registers within -14.8 to +16.3 ps of
 the mean after extraction and read 15.5 ps of port skew.
 
 The partition's Liberty view at each corner states its clock insertion as
-clock tree path arcs. P8's slow view states 149.9 to 273.6 ps, and the top's
-tree of T9 and T10 was built against the late figure.
+clock tree path arcs. P18's slow view states 140.8 to 262.9 ps, and the
+top's tree of T15 was built against the late figure (C7).
 
 Top
 ---
