@@ -22,9 +22,11 @@ by the same insertion delay. The design uses rising edges only.
 
 Both clock pins are on the west edge, with ``rst_n``, ``reg_rst_n`` and the
 AXI4-Lite ports, in the span from 107.73 to 138.60 um above the die's south
-edge (T9 and T10), between the free-map SRAM and the north row. Placement
-puts each pin within that span, on M4 or M6, and the top's LEF gives the
-exact positions.
+edge, between the free-map SRAM and the north row. Placement puts each pin
+within that span, on M4 or M6, and the top's LEF gives the exact positions.
+In T15 of the clean rebuild C7 the 110 pins of this group are centred from
+107.86 um (``rst_n``, on M6) to 138.59 um, with ``clk`` at 128.60 um and
+``reg_clk`` at 128.70 um, both on M4.
 
 The SDC declares ``reg_clk`` as a clock generated from the ``clk`` port,
 divided by two, at the ``reg_clk`` port. The crossings between the two domains
@@ -69,13 +71,13 @@ latency into the top's clock tree path arcs after the model is written, and
 fails when it cannot find those arcs. The partition holds no hardened block,
 so its own view needs no such step.
 
-The table gives the partition's figures from its views of release 1.0 (C5,
-P13), and the top's from release 1.0's databases (C5, T13) written again by
-the hand-off step with that rewrite. The top's views handed off with release
-1.0 predate it and state 183.8 to 205.3 ps on ``clk`` at SS, which is the
-arrival at the partitions' pins alone.
+The table gives the figures that the hand-off views of the clean rebuild C7
+state (P18 and T15, ``make handoff``), in which the top's arcs were written
+with that rewrite. The top's views handed off with release 1.0 (C5, T13)
+predate it and state 183.8 to 205.3 ps on ``clk`` at SS, which is the arrival
+at the partitions' pins alone.
 
-.. list-table:: Clock insertion of release 1.0 (ps)
+.. list-table:: Clock insertion stated by the views of C7 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -83,22 +85,26 @@ arrival at the partitions' pins alone.
      - SS
      - TT
      - FF
-   * - ``lpm_partition`` (P13)
-     - 132.8 to 280.2
-     - 102.3 to 219.3
-     - 85.1 to 184.7
-   * - ``axim_lpm`` (T13), ``clk``
-     - 316.6 to 485.5
-     - 241.9 to 378.4
-     - 200.2 to 323.0
-   * - ``axim_lpm`` (T13), ``reg_clk``
-     - 431.4 to 455.1
-     - 326.4 to 343.1
-     - 267.7 to 280.0
+   * - ``lpm_partition`` (P18)
+     - 140.8 to 262.9
+     - 109.9 to 205.1
+     - 92.5 to 173.3
+   * - ``axim_lpm`` (T15), ``clk``
+     - 371.1 to 526.0
+     - 284.5 to 419.6
+     - 235.9 to 364.6
+   * - ``axim_lpm`` (T15), ``reg_clk``
+     - 463.9 to 488.0
+     - 350.8 to 367.9
+     - 287.5 to 300.3
 
-On ``clk`` the earliest register is inside a partition at every corner, and
-so is the latest at SS and TT. At FF the latest is a flop of the top (323.0
-ps, against 317.8 ps inside the partitions).
+On ``clk`` the earliest register is inside ``u_lane0_west`` at every corner,
+and the latest is a key register of an ingress unit at every corner. The
+latest register inside the partitions, in the east copies, comes 15.3 ps
+earlier at SS (510.7 ps), 23.5 ps at TT (396.1 ps) and 32.6 ps at FF
+(332.0 ps). These were read from T15's hand-off database, parasitics and
+constraints in a session of their own, without derating, as the hand-off
+step reads them.
 
 Resets
 ======
@@ -407,7 +413,7 @@ the north row and MX in the south row. Its floorplan, power grid and budgets
 are given in *Axim-LPM specification*, under Floorplan, Power and Budgets,
 and the budgets in full in *Axim-LPM partition budgets*.
 
-.. list-table:: Placements in T9 and T10
+.. list-table:: Placements in T9, T10 and T15
    :header-rows: 1
    :widths: 26 12 18 18 26
 
