@@ -386,25 +386,26 @@ partition's own run drew there.
      - VSS
      - Run
    * - ``lpm_partition``
-     - 0.663 %
-     - 0.701 %
-     - P10, sign-off
+     - 0.633 %
+     - 0.585 %
+     - P18, sign-off
    * - ``axim_lpm``
      - 1.52 %
-     - 2.12 %
-     - T10 with P10's currents, stand-in
+     - 1.97 %
+     - T15 with P18's currents, stand-in
    * - Sum
-     - 2.18 %
-     - 2.82 %
+     - 2.15 %
+     - 2.55 %
      - against 3 %
    * - ``axim_lpm``, as sign-off reads it
      - 6.26 %
      - 8.45 %
-     - T10, each partition at one node
+     - T15, each partition at one node
 
-T10 was built on P8's views, whose layout and grid match P10's at the feed
-points, so the sum mixes two builds, and the project's split check, which
-takes both figures from one build, has not yet been run on them.
+All four figures come from the clean rebuild C7, whose top grid is the first
+in a clean rebuild with the VSS stubs across the spine channel. The project's
+split check (``make check-ir-split``) read both levels from that one build
+and passed.
 
 Partition placements
 ====================
