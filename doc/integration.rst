@@ -402,10 +402,10 @@ partition's own run drew there.
      - 8.45 %
      - T15, each partition at one node
 
-All four figures come from the clean rebuild C7, whose top grid is the first
-in a clean rebuild with the VSS stubs across the spine channel. The project's
-split check (``make check-ir-split``) read both levels from that one build
-and passed.
+All four figures come from the clean rebuild C7, the first clean rebuild
+whose top was finished and checked with the VSS stubs across the spine
+channel. The project's split check (``make check-ir-split``) read both levels
+from that one build and passed.
 
 Partition placements
 ====================
