@@ -552,25 +552,37 @@ that run, which may be other than a pass.
 Open items
 ==========
 
-Release 1.0 (C5) has the partition signed off (P13) and the top not (T13).
-Each miss below that has a figure stands in the pending list of the sign-off
-configuration with that figure and its cause.
+The clean rebuild C7 signs off the partition (P18, also under the release
+bars) and not the top (T15, 26 items passed). The items below are what C7's
+sign-off, flat timing and per-context check leave open. The top's IR drop
+and ``M4.W.3`` rows stand in the pending list of the sign-off configuration
+as faults of the tool.
 
-- Top timing in release 1.0: setup -8.3 ps on the event counters' adder
-  across the spine and -6.7 ps from ``rst_n`` through the register file's
-  gate, hold -3.1 ps at FF on three scan hops into the command engine. The
-  flow since keeps the gate's nets from hold repair and runs the top's ECO
-  stage in the chain (E5 from T13's tree: setup +27.8 ps, hold +19.8 ps),
-  and the command engine registers each partition's event count (review row
-  R16). No clean rebuild of both levels with these has finished yet.
-- Budget revision 2 was corrected from C5's flat timing for ``rst_n``, the
-  scan ports, ``lane_in_*`` and ``mnt_rsp_*`` (*Axim-LPM partition budgets*), and the
-  partition built to it (P16) signs off. Release 1.0's partition predates
-  the correction.
-- Sign-off's IR drop and its ``M4.W.3`` markers on the partitions' SRAM
-  supply pins at the top are faults of the tool, with the project's
-  stand-ins in their place (``make check-ir-hier``, ``make
-  check-drc-nested``).
+- Top clocks: the clock slew at TT is 166.8 ps against 60 ps at one register
+  clock pin (``u_ingress0.lane_valid``), in both modes. Every other clock
+  item passes, port skew included (22.5 ps at SS against 44.4 ps).
+- Top DRC: 196 ``M5.AUX.3`` and 196 ``M6.AUX.3`` markers (a bend on M5 or
+  M6), all under six of the eight VSS stubs across the spine channel, between
+  x = 38.9 and 281.7 um. C5, whose grid had no stubs, had none.
+- Top record: the figures that the run table records for the top are still
+  C5's, so the setup and hold slack, cell area and wire length of T15 fail
+  their comparison with them.
+- Flat timing: hold at FF in ``func`` misses by 2.0 ps on three key inputs
+  into ``u_ingress0`` (``key0_addr[63]``, ``[37]`` and ``[55]``, -2.5 ps in
+  all). Setup meets by 44.5 ps at SS, ``shift`` meets at both corners, and
+  every path inside, into and out of each partition copy meets (hold inside
+  by 1.5 ps at FF).
+- Per-context budgets: every port lands within its setup budget of revision 2
+  in all four places and both modes. At FF, ``mnt_rsp_*`` of the west copies
+  (down to -69.2 ps in ``func`` and -74.6 ps in ``shift``, against -63 ps) and
+  ``lane_out_*`` of the east copies (down to -48.5 ps, against -44 ps) lie
+  below their minimum delays, 30 ports in ``func`` and 45 in ``shift``
+  (*Axim-LPM partition budgets*). Flat hold on those paths meets.
+- Sign-off's IR drop at the top (6.26 % and 8.45 %) and its 4,745
+  ``M4.W.3`` markers, all on the partitions' SRAM supply pins, are faults of
+  the tool, with the project's stand-ins in their place (``make
+  check-ir-hier``, ``make check-drc-nested``), which pass on C7.
 - The partition's fast view gives clock-to-output arcs about 16 ps above its
-  own minimum path at FF. The top's 25 ps hold margin covers it in C5, where
-  every flat hold path through a partition meets.
+  own minimum path at FF (measured on P13). The top's 25 ps hold margin
+  covers it in C7, where every flat hold path into or out of a partition
+  meets by at least 22.1 ps.
