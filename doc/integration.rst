@@ -564,9 +564,9 @@ as faults of the tool.
 - Top DRC: 196 ``M5.AUX.3`` and 196 ``M6.AUX.3`` markers (a bend on M5 or
   M6), all under six of the eight VSS stubs across the spine channel, between
   x = 38.9 and 281.7 um. C5, whose grid had no stubs, had none.
-- Top record: the figures that the run table records for the top are still
-  C5's, so the setup and hold slack, cell area and wire length of T15 fail
-  their comparison with them.
+- Top record: the sign-off figures recorded in the repository for the top
+  are still C5's, so T15's setup and hold slack, cell area and wire length
+  fail their comparison with them.
 - Flat timing: hold at FF in ``func`` misses by 2.0 ps on three key inputs
   into ``u_ingress0`` (``key0_addr[63]``, ``[37]`` and ``[55]``, -2.5 ps in
   all). Setup meets by 44.5 ps at SS, ``shift`` meets at both corners, and
