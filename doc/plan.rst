@@ -653,7 +653,7 @@ Top
 
 The four partitions sit in two rows about the spine, with a strip of the top's
 own logic at each end. The table gives the layout as built, from the
-south-west corner of the die, in T9 and T10, which share the floorplan.
+south-west corner of the die, in T9, T10 and T15, which share the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -730,7 +730,7 @@ settles the logic to them.
 
    * - Ports
      - Edge
-     - Span, from the die's south edge in T9 and T10 (um)
+     - Span, from the die's south edge in T9, T10 and T15 (um)
    * - ``key0_*``
      - west
      - 139.60 to 210.85, the north row less 26 um at the spine and 4 um at
@@ -776,8 +776,8 @@ go around the taps already there. They follow T9's last router marker, a via
 from a scan flop's SE pin against a stack landing in the west strip, and T10
 held one of the same kind from its tenth routing pass until a later pass
 cleared it. In K1 two windows of T9's west strip were routed with them, and
-no pin was left under a stack. C3 and C5 were routed whole with them and no
-router marker. The final stage removes them before filler placement, since
+no pin was left under a stack. C3, C5 and C7 were routed whole with them and
+no router marker. The final stage removes them before filler placement, since
 rows left open under them split the n-wells into pieces without a tap.
 
 The spine carries the common request wires (77), the four request valids, the
@@ -865,9 +865,9 @@ straps of its own net under the pad. ``scripts/bump_sources.tcl`` writes these
 points from the top's grid into ``signoff/axim_lpm.bumps.toml``, and
 ``make axim_lpm-bumps`` fails when the committed file differs from the grid.
 
-With these grids P13 reads 0.66 % on VDD and 0.70 % on VSS, and the
-stand-in on T13 with P13's currents reads 1.58 % and 2.04 %, which add to
-2.25 % and 2.75 % (C5, release 1.0, both from one build).
+With these grids, the spine's VSS stubs included, P18 reads 0.63 % on VDD
+and 0.58 % on VSS, and the stand-in on T15 with P18's currents reads 1.52 %
+and 1.97 %, which add to 2.15 % and 2.55 % (C7, both from one build).
 
 Clock tree
 ==========
@@ -952,9 +952,10 @@ The east partitions are some 230 to 430 um from the ``clk`` pin, so the
 common arrival is late, 501.3 ps at SS after global route in T4 and a flop
 mean of 541.4 ps in T8. Hold is repaired at global route only, on the routed
 clock nets, and every input with a 0 ps minimum delay needs hold buffers
-(1,508 in T13's repair, in two calls), so a shorter trunk is the main lever
-on both. Sign-off passed every clock check of the top on T13 (16 of 16
-items), port skew included.
+(3,533 in T15's repair at global route and 754 more in its ECO, C7), so a
+shorter trunk is the main lever on both. On T15 sign-off passed 14 of the
+top's 16 clock items, port skew included (22.5 ps at SS). The clock slew at
+TT missed at one register clock pin, in both modes.
 
 The absolute insertion delay from the ``clk`` pin to the result output
 registers in the east strip is not part of the 444 ps output budget. The
@@ -1073,7 +1074,11 @@ three times.
 
 E3 on the partition and E5 on the top routed clean with this (see *ECO on
 the routed die*). E5, from T13's clock tree, read setup +27.8 ps and hold
-+19.8 ps at sign-off, where T13 had -8.3 ps and -3.1 ps.
++19.8 ps at sign-off, where T13 had -8.3 ps and -3.1 ps. In the clean
+rebuild C7 the stage ran in the chain at both levels. The top's (T15) added
+754 hold buffers and 19 buffers before boundary pins, routed with no marker,
+and read setup +30.9 ps and hold +21.7 ps at sign-off, where the worst setup
+path is ``rst_n`` through the register file's gate.
 
 Sizes and margins
 =================
