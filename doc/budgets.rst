@@ -432,6 +432,109 @@ C2's.
 
 The four place columns are the functional mode.
 
+Revision 2 in C7
+================
+
+The clean rebuild C7 is the first build of both levels to revision 2 as
+corrected from C5, with P18 placed four times in T15. ``make
+check-port-budgets`` read its flat timing with both levels' extracted
+parasitics, setup at SS and hold at FF in both modes. The table gives the
+worst figure of each port group over the four places in the functional mode.
+
+.. list-table:: Revision 2 against C7, functional mode
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Ports
+     - Outside
+     - C7 outside
+     - Inside
+     - C7 inside
+     - Minimum
+     - C7 at FF
+     - Misses
+   * - ``lane_in_*``
+     - 242
+     - 197.3
+     - 619.9
+     - 256.8
+     - 0
+     - 47.9
+     - 0
+   * - ``lane_out_*``
+     - 302
+     - 243.5
+     - 559.9
+     - 217.9
+     - -44
+     - -48.5
+     - 5
+   * - ``mnt_req_*``
+     - 456
+     - 417.1
+     - 405.9
+     - 258.9
+     - 0
+     - 73.2
+     - 0
+   * - ``mnt_rsp_*``
+     - 468
+     - 413.5
+     - 393.9
+     - 255.9
+     - -63
+     - -69.2
+     - 25
+   * - ``rst_n``
+     - 165
+     - 148.6
+     - 696.9
+     - 237.1
+     - 0
+     - 32.0
+     - 0
+   * - ``scan_en``
+     - 496
+     - 469.5
+     - 365.9
+     - 358.4
+     - 0
+     - 87.2
+     - 0
+   * - ``scan_in*``
+     - 491
+     - 471.9
+     - 370.9
+     - 244.5
+     - 0
+     - 35.9
+     - 0
+   * - ``scan_out*``
+     - 600
+     - 580.2
+     - 261.9
+     - 186.5
+     - -14
+     - 17.7
+     - 0
+
+All values are in ps. Every port lands within its setup budget, outside and
+inside, in all four places and in both modes. The ``scan_en`` row, which C5
+missed inside by up to 34.8 ps, holds with P18's faster tree (342.4 to
+358.4 ps inside the four copies against 365.9 ps). The closest outside
+figures are at ``rst_n`` (148.6 ps against 165 ps in ``u_lane0_west``, and
+167.5 ps against 175 ps in mode ``shift``) and at ``scan_in*`` (471.9 ps
+against 491 ps in ``u_lane1_east``).
+
+The hold side fails at the two output groups with a negative minimum delay.
+``mnt_rsp_*`` of both west copies reads down to -69.2 ps in ``func`` and
+-74.6 ps in ``shift`` against -63 ps, and ``lane_out_*`` of both east
+copies down to -48.5 ps against -44 ps, with 30 ports below their minimum in
+``func`` and 45 in ``shift``. A figure below its minimum means that the
+partition's own hold check at that pin is optimistic by the difference. Flat
+hold on these paths meets in C7, by at least 22.1 ps out of every copy at FF.
+The rows were not changed for C7.
+
 Constraints
 ===========
 
