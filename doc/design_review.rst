@@ -268,7 +268,9 @@ and R16 in the routed top at six. The specification now settles each of them.
        gives that register its own branch and keeps the gate's nets from
        hold repair, and E5 reads the gate at +27.8 ps. Flat timing of C5
        reads 84.7 to 139.4 ps outside at the partitions' ``rst_n`` pins
-       (``runs/flat_c5.rst``).
+       (``runs/flat_c5.rst``). In the clean rebuild C7, T15's sign-off
+       reads the gate at +30.9 ps, its worst setup path, and flat timing
+       reads 64.4 to 148.6 ps outside at those pins, against 165 ps.
    * - R16
      - The event counters added all 24 event bits of a cycle in one sum and
        registered it at the command engine. In T13 (release 1.0) the path
@@ -287,6 +289,8 @@ and R16 in the routed top at six. The specification now settles each of them.
      - errors (counter reads under events, CLEAR under events, events of
        four or more stages of a partition in one cycle), ecc. E5 on T13's
        tree: setup +27.8 ps at sign-off, the counter path among those met.
+       Clean rebuild C7 with the frozen engine: T15's sign-off setup is
+       +30.9 ps, and flat setup +44.5 ps at SS, so the counter path meets.
 
 Protocol model cases
 ====================
