@@ -402,10 +402,10 @@ partition's own run drew there.
      - 8.45 %
      - T15, each partition at one node
 
-All four figures come from the clean rebuild C7, the first clean rebuild
-whose top was finished and checked with the VSS stubs across the spine
-channel. The project's split check (``make check-ir-split``) read both levels
-from that one build and passed.
+All four figures come from the clean rebuild C7. Its top grid had M7 VSS
+stubs across the spine channel, which the grid has dropped since (*Axim-LPM
+specification*, Power). The project's split check (``make check-ir-split``)
+read both levels from that one build and passed.
 
 Partition placements
 ====================
@@ -554,24 +554,25 @@ Open items
 
 The clean rebuild C7 signs off the partition (P18, also under the release
 bars) and not the top (T15, 26 items passed). The items below are what C7's
-sign-off, flat timing and per-context check leave open. The top's IR drop
-and ``M4.W.3`` rows stand in the pending list of the sign-off configuration
-as faults of the tool.
+sign-off, flat timing and per-context check leave open. Each miss stands in
+the pending list of the sign-off configuration with its C7 figure and
+cause.
 
 - Top clocks: the clock slew at TT is 166.8 ps against 60 ps at one register
   clock pin (``u_ingress0.lane_valid``), in both modes. Every other clock
-  item passes, port skew included (22.5 ps at SS against 44.4 ps).
+  item passes, port skew included (22.5 ps at SS against 44.4 ps). The tree
+  stage now moves a register that the tree builder leaves on a branch net to
+  the nearest leaf, and no rebuild has run with that yet.
 - Top DRC: 196 ``M5.AUX.3`` and 196 ``M6.AUX.3`` markers (a bend on M5 or
   M6), all under six of the eight VSS stubs across the spine channel, between
-  x = 38.9 and 281.7 um. C5, whose grid had no stubs, had none.
-- Top record: the sign-off figures recorded in the repository for the top
-  are still C5's, so T15's setup and hold slack, cell area and wire length
-  fail their comparison with them.
-- Flat timing: hold at FF in ``func`` misses by 2.0 ps on three key inputs
-  into ``u_ingress0`` (``key0_addr[63]``, ``[37]`` and ``[55]``, -2.5 ps in
-  all). Setup meets by 44.5 ps at SS, ``shift`` meets at both corners, and
-  every path inside, into and out of each partition copy meets (hold inside
-  by 1.5 ps at FF).
+  x = 38.9 and 281.7 um. C5, whose grid had no stubs, had none. The grid has
+  dropped the stubs since, and no rebuild has run without them since C5.
+- Flat timing: hold at FF in ``func`` misses on key inputs into
+  ``u_ingress0``, by 2.0 ps at ``key0_addr[63]``, 0.5 ps at
+  ``key0_addr[37]`` and less than 0.1 ps at ``key0_addr[55]``. Their input
+  delay counts from a reference register inside a partition. Setup meets by
+  44.5 ps at SS, ``shift`` meets at both corners, and every path inside, into
+  and out of each partition copy meets (hold inside by 1.5 ps at FF).
 - Per-context budgets: every port lands within its setup budget of revision 2
   in all four places and both modes. At FF, ``mnt_rsp_*`` of the west copies
   (down to -69.2 ps in ``func`` and -74.6 ps in ``shift``, against -63 ps) and

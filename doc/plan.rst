@@ -865,9 +865,10 @@ straps of its own net under the pad. ``scripts/bump_sources.tcl`` writes these
 points from the top's grid into ``signoff/axim_lpm.bumps.toml``, and
 ``make axim_lpm-bumps`` fails when the committed file differs from the grid.
 
-With these grids, the spine's VSS stubs included, P18 reads 0.63 % on VDD
-and 0.58 % on VSS, and the stand-in on T15 with P18's currents reads 1.52 %
-and 1.97 %, which add to 2.15 % and 2.55 % (C7, both from one build).
+In C7, whose top grid still had the VSS stubs across the spine, P18 reads
+0.63 % on VDD and 0.58 % on VSS, and the stand-in on T15 with P18's currents
+reads 1.52 % and 1.97 %, which add to 2.15 % and 2.55 % (both from one
+build). C5, without the stubs, read 2.04 % on VSS at the top.
 
 Clock tree
 ==========
