@@ -1076,10 +1076,10 @@ three times.
 E3 on the partition and E5 on the top routed clean with this (see *ECO on
 the routed die*). E5, from T13's clock tree, read setup +27.8 ps and hold
 +19.8 ps at sign-off, where T13 had -8.3 ps and -3.1 ps. In the clean
-rebuild C7 the stage ran in the chain at both levels. The top's (T15) added
-754 hold buffers and 19 buffers before boundary pins, routed with no marker,
-and read setup +30.9 ps and hold +21.7 ps at sign-off, where the worst setup
-path is ``rst_n`` through the register file's gate.
+rebuild C7 the stage ran in the chain at both levels. In the top (T15) it
+added 754 hold buffers and 19 buffers before boundary pins and routed with no
+marker, and sign-off read setup +30.9 ps and hold +21.7 ps, where the worst
+setup path is ``rst_n`` through the register file's gate.
 
 Sizes and margins
 =================
