@@ -22,9 +22,11 @@ by the same insertion delay. The design uses rising edges only.
 
 Both clock pins are on the west edge, with ``rst_n``, ``reg_rst_n`` and the
 AXI4-Lite ports, in the span from 107.73 to 138.60 um above the die's south
-edge (T9 and T10), between the free-map SRAM and the north row. Placement
-puts each pin within that span, on M4 or M6, and the top's LEF gives the
-exact positions.
+edge, between the free-map SRAM and the north row. Placement puts each pin
+within that span, on M4 or M6, and the top's LEF gives the exact positions.
+In T15 of the clean rebuild C7 the 110 pins of this group are centred from
+107.86 um (``rst_n``, on M6) to 138.59 um, with ``clk`` at 128.60 um and
+``reg_clk`` at 128.70 um, both on M4.
 
 The SDC declares ``reg_clk`` as a clock generated from the ``clk`` port,
 divided by two, at the ``reg_clk`` port. The crossings between the two domains
@@ -69,13 +71,13 @@ latency into the top's clock tree path arcs after the model is written, and
 fails when it cannot find those arcs. The partition holds no hardened block,
 so its own view needs no such step.
 
-The table gives the partition's figures from its views of release 1.0 (C5,
-P13), and the top's from release 1.0's databases (C5, T13) written again by
-the hand-off step with that rewrite. The top's views handed off with release
-1.0 predate it and state 183.8 to 205.3 ps on ``clk`` at SS, which is the
-arrival at the partitions' pins alone.
+The table gives the figures that the hand-off views of the clean rebuild C7
+state (P18 and T15, ``make handoff``), in which the top's arcs were written
+with that rewrite. The top's views handed off with release 1.0 (C5, T13)
+predate it and state 183.8 to 205.3 ps on ``clk`` at SS, which is the arrival
+at the partitions' pins alone.
 
-.. list-table:: Clock insertion of release 1.0 (ps)
+.. list-table:: Clock insertion stated by the views of C7 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -83,22 +85,26 @@ arrival at the partitions' pins alone.
      - SS
      - TT
      - FF
-   * - ``lpm_partition`` (P13)
-     - 132.8 to 280.2
-     - 102.3 to 219.3
-     - 85.1 to 184.7
-   * - ``axim_lpm`` (T13), ``clk``
-     - 316.6 to 485.5
-     - 241.9 to 378.4
-     - 200.2 to 323.0
-   * - ``axim_lpm`` (T13), ``reg_clk``
-     - 431.4 to 455.1
-     - 326.4 to 343.1
-     - 267.7 to 280.0
+   * - ``lpm_partition`` (P18)
+     - 140.8 to 262.9
+     - 109.9 to 205.1
+     - 92.5 to 173.3
+   * - ``axim_lpm`` (T15), ``clk``
+     - 371.1 to 526.0
+     - 284.5 to 419.6
+     - 235.9 to 364.6
+   * - ``axim_lpm`` (T15), ``reg_clk``
+     - 463.9 to 488.0
+     - 350.8 to 367.9
+     - 287.5 to 300.3
 
-On ``clk`` the earliest register is inside a partition at every corner, and
-so is the latest at SS and TT. At FF the latest is a flop of the top (323.0
-ps, against 317.8 ps inside the partitions).
+On ``clk`` the earliest register is inside ``u_lane0_west`` at every corner,
+and the latest is a key register of an ingress unit at every corner. The
+latest register inside the partitions, in the east copies, comes 15.3 ps
+earlier at SS (510.7 ps), 23.5 ps at TT (396.1 ps) and 32.6 ps at FF
+(332.0 ps). These were read from T15's hand-off database, parasitics and
+constraints in a session of their own, without derating, as the hand-off
+step reads them.
 
 Resets
 ======
@@ -304,8 +310,9 @@ four partitions' pins.
      - reg_clk
      - 145
 
-The lengths are those of the scan flush on the clean rebuild C3 (P11 and
-T11), which shifted all 17,068 flops through the 20 chains.
+The lengths are those of the scan flush on the clean rebuild C7 (P18 and
+T15), which shifted all 17,068 flops of the netlist through the 20 chains in
+1,962 shift cycles and passed. C3 and C5 gave the same lengths.
 
 Power
 =====
@@ -379,25 +386,26 @@ partition's own run drew there.
      - VSS
      - Run
    * - ``lpm_partition``
-     - 0.663 %
-     - 0.701 %
-     - P10, sign-off
+     - 0.633 %
+     - 0.585 %
+     - P18, sign-off
    * - ``axim_lpm``
      - 1.52 %
-     - 2.12 %
-     - T10 with P10's currents, stand-in
+     - 1.97 %
+     - T15 with P18's currents, stand-in
    * - Sum
-     - 2.18 %
-     - 2.82 %
+     - 2.15 %
+     - 2.55 %
      - against 3 %
    * - ``axim_lpm``, as sign-off reads it
      - 6.26 %
      - 8.45 %
-     - T10, each partition at one node
+     - T15, each partition at one node
 
-T10 was built on P8's views, whose layout and grid match P10's at the feed
-points, so the sum mixes two builds, and the project's split check, which
-takes both figures from one build, has not yet been run on them.
+All four figures come from the clean rebuild C7. Its top grid had M7 VSS
+stubs across the spine channel, which the grid has dropped since (*Axim-LPM
+specification*, Power). The project's split check (``make check-ir-split``)
+read both levels from that one build and passed.
 
 Partition placements
 ====================
@@ -407,7 +415,7 @@ the north row and MX in the south row. Its floorplan, power grid and budgets
 are given in *Axim-LPM specification*, under Floorplan, Power and Budgets,
 and the budgets in full in *Axim-LPM partition budgets*.
 
-.. list-table:: Placements in T9 and T10
+.. list-table:: Placements in T9, T10 and T15
    :header-rows: 1
    :widths: 26 12 18 18 26
 
@@ -544,25 +552,38 @@ that run, which may be other than a pass.
 Open items
 ==========
 
-Release 1.0 (C5) has the partition signed off (P13) and the top not (T13).
-Each miss below that has a figure stands in the pending list of the sign-off
-configuration with that figure and its cause.
+The clean rebuild C7 signs off the partition (P18, also under the release
+bars) and not the top (T15, 26 items passed). The items below are what C7's
+sign-off, flat timing and per-context check leave open. Each miss stands in
+the pending list of the sign-off configuration with its C7 figure and
+cause.
 
-- Top timing in release 1.0: setup -8.3 ps on the event counters' adder
-  across the spine and -6.7 ps from ``rst_n`` through the register file's
-  gate, hold -3.1 ps at FF on three scan hops into the command engine. The
-  flow since keeps the gate's nets from hold repair and runs the top's ECO
-  stage in the chain (E5 from T13's tree: setup +27.8 ps, hold +19.8 ps),
-  and the command engine registers each partition's event count (review row
-  R16). No clean rebuild of both levels with these has finished yet.
-- Budget revision 2 was corrected from C5's flat timing for ``rst_n``, the
-  scan ports, ``lane_in_*`` and ``mnt_rsp_*`` (*Axim-LPM partition budgets*), and the
-  partition built to it (P16) signs off. Release 1.0's partition predates
-  the correction.
-- Sign-off's IR drop and its ``M4.W.3`` markers on the partitions' SRAM
-  supply pins at the top are faults of the tool, with the project's
-  stand-ins in their place (``make check-ir-hier``, ``make
-  check-drc-nested``).
+- Top clocks: the clock slew at TT is 166.8 ps against 60 ps at one register
+  clock pin (``u_ingress0.lane_valid``), in both modes. Every other clock
+  item passes, port skew included (22.5 ps at SS against 44.4 ps). The tree
+  stage now moves a register that the tree builder leaves on a branch net to
+  the nearest leaf, and no rebuild has run with that yet.
+- Top DRC: 196 ``M5.AUX.3`` and 196 ``M6.AUX.3`` markers (a bend on M5 or
+  M6), all under six of the eight VSS stubs across the spine channel, between
+  x = 38.9 and 281.7 um. C5, whose grid had no stubs, had none. The grid has
+  dropped the stubs since, and no rebuild has run without them since C5.
+- Flat timing: hold at FF in ``func`` misses on key inputs into
+  ``u_ingress0``, by 2.0 ps at ``key0_addr[63]``, 0.5 ps at
+  ``key0_addr[37]`` and less than 0.1 ps at ``key0_addr[55]``. Their input
+  delay counts from a reference register inside a partition. Setup meets by
+  44.5 ps at SS, ``shift`` meets at both corners, and every path inside, into
+  and out of each partition copy meets (hold inside by 1.5 ps at FF).
+- Per-context budgets: every port lands within its setup budget of revision 2
+  in all four places and both modes. At FF, ``mnt_rsp_*`` of the west copies
+  (down to -69.2 ps in ``func`` and -74.6 ps in ``shift``, against -63 ps) and
+  ``lane_out_*`` of the east copies (down to -48.5 ps, against -44 ps) lie
+  below their minimum delays, 30 ports in ``func`` and 45 in ``shift``
+  (*Axim-LPM partition budgets*). Flat hold on those paths meets.
+- Sign-off's IR drop at the top (6.26 % and 8.45 %) and its 4,745
+  ``M4.W.3`` markers, all on the partitions' SRAM supply pins, are faults of
+  the tool, with the project's stand-ins in their place (``make
+  check-ir-hier``, ``make check-drc-nested``), which pass on C7.
 - The partition's fast view gives clock-to-output arcs about 16 ps above its
-  own minimum path at FF. The top's 25 ps hold margin covers it in C5, where
-  every flat hold path through a partition meets.
+  own minimum path at FF (measured on P13). The top's 25 ps hold margin
+  covers it in C7, where every flat hold path into or out of a partition
+  meets by at least 22.1 ps.

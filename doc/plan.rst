@@ -653,7 +653,7 @@ Top
 
 The four partitions sit in two rows about the spine, with a strip of the top's
 own logic at each end. The table gives the layout as built, from the
-south-west corner of the die, in T9 and T10, which share the floorplan.
+south-west corner of the die, in T9, T10 and T15, which share the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -730,7 +730,7 @@ settles the logic to them.
 
    * - Ports
      - Edge
-     - Span, from the die's south edge in T9 and T10 (um)
+     - Span, from the die's south edge in T9, T10 and T15 (um)
    * - ``key0_*``
      - west
      - 139.60 to 210.85, the north row less 26 um at the spine and 4 um at
@@ -776,8 +776,8 @@ go around the taps already there. They follow T9's last router marker, a via
 from a scan flop's SE pin against a stack landing in the west strip, and T10
 held one of the same kind from its tenth routing pass until a later pass
 cleared it. In K1 two windows of T9's west strip were routed with them, and
-no pin was left under a stack. C3 and C5 were routed whole with them and no
-router marker. The final stage removes them before filler placement, since
+no pin was left under a stack. C3, C5 and C7 were routed whole with them and
+no router marker. The final stage removes them before filler placement, since
 rows left open under them split the n-wells into pieces without a tap.
 
 The spine carries the common request wires (77), the four request valids, the
@@ -865,9 +865,10 @@ straps of its own net under the pad. ``scripts/bump_sources.tcl`` writes these
 points from the top's grid into ``signoff/axim_lpm.bumps.toml``, and
 ``make axim_lpm-bumps`` fails when the committed file differs from the grid.
 
-With these grids P13 reads 0.66 % on VDD and 0.70 % on VSS, and the
-stand-in on T13 with P13's currents reads 1.58 % and 2.04 %, which add to
-2.25 % and 2.75 % (C5, release 1.0, both from one build).
+In C7, whose top grid still had the VSS stubs across the spine, P18 reads
+0.63 % on VDD and 0.58 % on VSS, and the stand-in on T15 with P18's currents
+reads 1.52 % and 1.97 %, which add to 2.15 % and 2.55 % (both from one
+build). C5, without the stubs, read 2.04 % on VSS at the top.
 
 Clock tree
 ==========
@@ -905,9 +906,10 @@ therefore shared out again by place. Each goes to the nearest branch buffer,
 each branch buffer goes to the centroid of its leaves, and a branch buffer is
 added where a leaf would still be more than 25 um away. The level above is
 shared out the same way. A register more than 50 um from its leaf then moves
-to the nearest leaf under the same gate and at the same depth. In P16 the
-port registers were then within -10.2 to +11.7 ps of the mean at global
-route.
+to the nearest leaf under the same gate and at the same depth. In P16, and
+again in P18 of the clean rebuild C7, the port registers were then within
+-10.2 to +11.7 ps of the mean at global route, and P18's sign-off read 22.0 ps
+of port skew.
 
 The tree builder's net repair
 leaves a repeater wherever it splits a long clock net, and each one is moved
@@ -918,8 +920,8 @@ with the repeaters moved, had its port registers within -14.8 to +16.3 ps of
 the mean after extraction and read 15.5 ps of port skew.
 
 The partition's Liberty view at each corner states its clock insertion as
-clock tree path arcs. P8's slow view states 149.9 to 273.6 ps, and the top's
-tree of T9 and T10 was built against the late figure.
+clock tree path arcs. P18's slow view states 140.8 to 262.9 ps, and the
+top's tree of T15 was built against the late figure (C7).
 
 Top
 ---
@@ -951,9 +953,10 @@ The east partitions are some 230 to 430 um from the ``clk`` pin, so the
 common arrival is late, 501.3 ps at SS after global route in T4 and a flop
 mean of 541.4 ps in T8. Hold is repaired at global route only, on the routed
 clock nets, and every input with a 0 ps minimum delay needs hold buffers
-(1,508 in T13's repair, in two calls), so a shorter trunk is the main lever
-on both. Sign-off passed every clock check of the top on T13 (16 of 16
-items), port skew included.
+(3,533 in T15's repair at global route and 754 more in its ECO, C7), so a
+shorter trunk is the main lever on both. On T15 sign-off passed 14 of the
+top's 16 clock items, port skew included (22.5 ps at SS). The clock slew at
+TT missed at one register clock pin, in both modes.
 
 The absolute insertion delay from the ``clk`` pin to the result output
 registers in the east strip is not part of the 444 ps output budget. The
@@ -1072,7 +1075,11 @@ three times.
 
 E3 on the partition and E5 on the top routed clean with this (see *ECO on
 the routed die*). E5, from T13's clock tree, read setup +27.8 ps and hold
-+19.8 ps at sign-off, where T13 had -8.3 ps and -3.1 ps.
++19.8 ps at sign-off, where T13 had -8.3 ps and -3.1 ps. In the clean
+rebuild C7 the stage ran in the chain at both levels. In the top (T15) it
+added 754 hold buffers and 19 buffers before boundary pins and routed with no
+marker, and sign-off read setup +30.9 ps and hold +21.7 ps, where the worst
+setup path is ``rst_n`` through the register file's gate.
 
 Sizes and margins
 =================
