@@ -227,14 +227,15 @@ and R16 in the routed top at six. The specification now settles each of them.
      - Each landing point carries the current measured there by the
        partition's own run, SRAM power included, and the top's run checks that
        the total equals four partitions' power.
-     - Partly covered. Sign-off's top run counts each partition at its own
-       run's 79.7 mW, but places that current at one node in the middle of
-       the instance (11.31 % drop there, run T9). The project's stand-in
-       (``make check-ir-hier``) spreads that power, SRAMs included, evenly
-       over the partition's 190 landing points a net and states the total
-       (332.9 mW with four partitions, run T9). The current that the
-       partition's own run measures at each landing point is not used; an
-       even split stands in for it.
+     - Covered by the project's stand-in. Sign-off's top run counts each
+       partition at its own run's 79.7 mW, but places that current at one
+       node in the middle of the instance (8.45 % drop on VSS in C7, a
+       pending row with a ``tool:`` reason). The stand-in (``make
+       check-ir-hier``) places at each of the 342 VDD and 228 VSS landing
+       points the current that the partition's own run drew there, SRAM
+       power included, and fails unless the four instances add up to four
+       partitions' power (318.63 mW placed against 318.63 mW in C7). It
+       reads 1.52 % on VDD and 1.97 % on VSS for T15.
    * - R14
      - During a long move, a restarted driver writes ALLOC. Held as a level,
        the request survives a core reset that abandons the move, and after the

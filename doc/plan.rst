@@ -979,9 +979,11 @@ into the share outside the partition, the share inside it and the 27 ps setup
 uncertainty. One set holds in all four places, so both pin orders under
 mirroring are covered. The partition is built to revision 2, derived from
 flat timing with extracted parasitics across both levels (C2, P8 placed four
-times in T9). It gives each port group the worst outside share of the four
-places plus 25 ps, and negative minimum output delays where the capturing
-registers are clocked late. Its figures, margins and constraints are given in
+times in T9), with the rows of ``rst_n``, the scan ports, ``lane_in_*`` and
+``mnt_rsp_*`` taken again from C5 (P13 in T13), whose top registers its reset
+beside each partition pin and buffers its scan ports. It gives each port group
+the worst outside share of the four places plus 25 ps, and negative minimum
+output delays where the capturing registers are clocked late. Its figures, margins and constraints are given in
 *Axim-LPM partition budgets*, and ``make check-port-budgets`` holds every
 port of every copy to it from flat timing.
 
