@@ -114,10 +114,11 @@ Plan review
      - medium
      - The partition run is fed at the landing points of the top's M7 straps
        (20 um pitch) and the top run at the bumps, both at SS.
-     - Partly covered. Sign-off ir of P8, fed at the landing points, reads
-       0.98 % on VDD against 0.75 %, which is open. The top's sign-off ir
+     - Covered at the partition, and at the top by the stand-in. Sign-off
+       ir of P18 (C7), fed at the landing points, reads 0.633 % on VDD and
+       0.585 % on VSS against 0.75 % (P8 had 0.98 %). The top's sign-off ir
        lumps each partition at one node, so the top's share is read by the
-       project's stand-in (``make check-ir-hier``) instead.
+       project's stand-in (``make check-ir-hier``), 1.52 % and 1.97 % in C7.
    * - R11
      - The M4 supply stripes of two stacked SRAMs came 0.048 um apart, and the
        core height was not a whole number of rows.
@@ -138,8 +139,8 @@ Plan review
        supply, and the lane state has to cross an SRAM column.
      - low
      - M5 straps across the whole core, and the lane state crosses on M6.
-     - partition placement. The drop: sign-off ir of P8, 0.98 % against
-       0.75 %, which is open.
+     - partition placement. The drop: sign-off ir of P18 (C7), 0.633 %
+       against 0.75 % (P8 had 0.98 %).
    * - L3
      - The free-map polarity, the block sizes and the order of strides were
        open.
