@@ -220,8 +220,9 @@ states the whole clock latency (``clk`` 371.1 to 526.0 ps at SS).
 Open after C7
 -------------
 
-- The two new misses of the top, fixed in the flow since C7 but not yet
-  rebuilt: the register on a branch net and the stubs.
+- The two new misses of the top, the register on a branch net and the
+  stubs. The flow has a change for each since C7, and neither has been
+  through a rebuild.
 - Flat hold at FF on the key inputs (-2.0 ps): the ECO's flat step should
   take the top's input ports whose delay counts from a partition register.
 - The hold side of the per-context check at ``mnt_rsp_*`` and ``lane_out_*``.

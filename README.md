@@ -25,8 +25,9 @@ check-handoff` and `signoff run --release` at both levels. The partition ends
 SIGNOFF PASS, also under the release bars (run P18). The top ends SIGNOFF FAIL,
 26 items passed (run T15): it meets setup and hold, and fails on the clock
 slew of one register and on 196 markers each of `M5.AUX.3` and `M6.AUX.3` at
-the spine's VSS stubs. Both causes are fixed in the flow since C7, and no
-clean rebuild has run with the fixes. Its IR drop and `M4.W.3` markers are
+the spine's VSS stubs. Since C7 the stubs are out of the grid and the tree
+stage moves such a register to a leaf (checked at the tree stage only); no
+clean rebuild has run with either change. Its IR drop and `M4.W.3` markers are
 faults of the command, with the project's own checks standing in and passing.
 
 ## Targets
