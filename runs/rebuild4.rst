@@ -227,3 +227,9 @@ Open after C7
   take the top's input ports whose delay counts from a partition register.
 - The hold side of the per-context check at ``mnt_rsp_*`` and ``lane_out_*``.
 - The tool rows, unchanged with signoff 1.6d.
+- The top flow's own final report read setup -8.8 ps on 60 endpoints, all
+  from ``scan_en`` to scan-enable pins. The flow leaves ``scan_en`` free in
+  ``func`` so that shift paths get their hold repair, and the ECO's hold
+  buffers lengthened those paths. Sign-off holds ``scan_en`` at 0 in
+  ``func`` and times it at 100 MHz in ``shift``, so the line is no sign-off
+  figure, but the stage reports cannot show a real setup miss behind it.
