@@ -33,7 +33,13 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
       break
     }
   }
-  if {$crossing < 0} {
+  # A key or register input counts its delay from a register inside a
+  # partition, so flat timing reads its hold apart from the top's own view
+  # even though no pin of the path is a partition's (C7: -2.0 ps at FF on
+  # key0_addr[63]). Such a path is charged to its endpoint too.
+  set start [lindex $pins 0]
+  if {$crossing < 0 && ($home ne "top" || [get_ports -quiet $start] eq ""
+                        || [get_property [get_ports $start] direction] ne "input")} {
     continue
   }
   if {$home eq "top"} {
