@@ -223,8 +223,11 @@ Open after C7
 - The two new misses of the top, the register on a branch net and the
   stubs. The flow has a change for each since C7, and neither has been
   through a rebuild.
-- Flat hold at FF on the key inputs (-2.0 ps): the ECO's flat step should
-  take the top's input ports whose delay counts from a partition register.
+- Flat hold at FF on the key inputs (-2.0 ps). The ECO's flat step now
+  charges a path from a top input port to its endpoint (commit c187357). Run on
+  C7's flat data at FF, it lists ``key0_addr[63]``, ``[37]`` and ``[55]``
+  into ``u_ingress0`` at -2.0, -0.5 and -0.0 ps among 107 pins; no ECO has
+  run with it.
 - The hold side of the per-context check at ``mnt_rsp_*`` and ``lane_out_*``.
 - The tool rows, unchanged with signoff 1.6d.
 - The top flow's own final report read setup -8.8 ps on 60 endpoints, all

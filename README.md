@@ -70,7 +70,7 @@ Closed:
 Open (`signoff/pending` holds each item with its figure and cause):
 - Top clock slew at one register (T15, 166.8 ps at TT): the tree builder left `u_ingress0.lane_valid` on a branch net about 100 um long. The tree stage now moves such a register to the nearest leaf (run by hand on C7's placement); no clean rebuild has run with it.
 - Top `M5.AUX.3` and `M6.AUX.3` (196 markers each, T15), all at the short VSS stubs over the spine that C7 was the first to build (run I3 had estimated them on C3). The stubs are out of the grid again; no clean rebuild has run without them since C5.
-- Flat timing: hold -2.0 ps at FF in `func` on two key inputs into the north ingress, whose input delay counts from a register inside a partition, a path that the top's own sign-off and its ECO's flat step do not judge.
+- Flat timing: hold -2.0 ps at FF in `func` on two key inputs into the north ingress, whose input delay counts from a register inside a partition, a path that the top's own sign-off does not see. Since C7 the ECO's flat step charges such input paths to their endpoint (tried on C7's flat data only, where it lists the three key inputs).
 - Per-context budgets: the hold side misses at the partitions' `mnt_rsp_*` and `lane_out_*` outputs (30 ports in `func`, 45 in `shift`), against minimums set from C5.
 - Top IR drop and `M4.W.3` DRC markers, faults of the command: sign-off sets each partition's current at one node (6.26 % and 8.45 %), and the deck sees the SRAMs' M4 pins without their layout (4,745 markers, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass.
 - The command engine's per-partition event counts (review row R16) were tried and withdrawn: in C6 their logic crowded the spine's west mouth and the top's global route overflowed (`runs/rebuild4.rst`).
