@@ -16,14 +16,11 @@ proc copy_of {name} {
   return top
 }
 
+# Each path is charged to the top's pin nearest its endpoint with the slack
+# that the repair must add to, less any extra that its port needs.
 set worst {}
-set paths 0
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 4 \
-                -slack_max $margin -sort_by_slack] {
-  set pins {}
-  foreach point [get_property $path points] {
-    lappend pins [get_full_name [get_property $point pin]]
-  }
+proc charge {pins slack extra} {
+  global worst
   set endpoint [lindex $pins end]
   set home [copy_of $endpoint]
   set crossing -1
@@ -33,26 +30,108 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
       break
     }
   }
+  if {$home eq "top"} {
+    set pin $endpoint
+  } elseif {$crossing >= 0} {
+    set inner [get_pins [lindex $pins [expr {$crossing + 1}]]]
+    set pin [get_full_name [get_nets -of_objects $inner]]
+  } else {
+    return 0
+  }
+  set charged [expr {$slack - $extra}]
+  if {![dict exists $worst $pin] || $charged < [lindex [dict get $worst $pin] 0]} {
+    dict set worst $pin [list $charged $endpoint]
+  }
+  return 1
+}
+proc path_pins {path} {
+  set pins {}
+  foreach point [get_property $path points] {
+    lappend pins [get_full_name [get_property $point pin]]
+  }
+  return $pins
+}
+
+set paths 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 4 \
+                -slack_max $margin -sort_by_slack] {
+  set pins [path_pins $path]
+  set home [copy_of [lindex $pins end]]
+  set crossing 0
+  foreach pin $pins {
+    if {[copy_of $pin] ne $home} {
+      set crossing 1
+    }
+  }
   # A key or register input counts its delay from a register inside a
   # partition, so flat timing reads its hold apart from the top's own view
   # even though no pin of the path is a partition's (C7: -2.0 ps at FF on
   # key0_addr[63]). Such a path is charged to its endpoint too.
   set start [lindex $pins 0]
-  if {$crossing < 0 && ($home ne "top" || [get_ports -quiet $start] eq ""
-                        || [get_property [get_ports $start] direction] ne "input")} {
+  if {!$crossing && ($home ne "top" || [get_ports -quiet $start] eq ""
+                     || [get_property [get_ports $start] direction] ne "input")} {
     continue
   }
-  if {$home eq "top"} {
-    set pin $endpoint
-  } else {
-    set inner [get_pins [lindex $pins [expr {$crossing + 1}]]]
-    set pin [get_full_name [get_nets -of_objects $inner]]
+  incr paths [charge $pins [get_property $path slack] 0.0]
+}
+
+# outputs below their hold minimum in the per-context check
+# An output's figure there rises one for one with the hold slack of the
+# worst path out of the port, because both count from the same required
+# time at its driver. Every path out of a port that is short of its minimum
+# plus a margin is therefore charged to reach the worst path's slack plus
+# the shortfall, and the charge is written as its slack less the extra over
+# the hold margin. C7 read mnt_rsp_* of the west copies down to -74.6 ps
+# against -63 ps with 22 ps or more of flat hold slack on those paths.
+set budget_margin 5.0
+set table $flat/port_budgets.$mode.$corner.tsv
+if {![file readable $table]} {
+  stop "no $table: the per-context check must run first"
+}
+set channel [open $table]
+set header [gets $channel]
+if {$header ne "copy\tport\tdirection\tgroup\toutside\tinside\tbudget"} {
+  stop "unparsed header of $table"
+}
+set shortfalls {}
+while {[gets $channel line] >= 0} {
+  set fields [split $line "\t"]
+  if {[llength $fields] != 7} {
+    stop "unparsed line of $table: $line"
   }
-  set slack [get_property $path slack]
-  incr paths
-  if {![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0]} {
-    dict set worst $pin [list $slack $endpoint]
+  lassign $fields copy port direction group outside inside budget
+  if {$direction eq "output" && $outside < $budget + $budget_margin} {
+    dict set shortfalls $copy $port [expr {$budget + $budget_margin - $outside}]
   }
+}
+close $channel
+
+set short_ports 0
+set short_paths 0
+foreach copy [dict keys $shortfalls] {
+  foreach hierarchical [get_pins $copy/*] {
+    set port [get_property $hierarchical lib_pin_name]
+    if {![dict exists $shortfalls $copy $port]} {
+      continue
+    }
+    set found [find_timing_paths -path_delay min -through $hierarchical -group_path_count 10000 \
+                 -endpoint_path_count 4 -sort_by_slack]
+    if {![llength $found]} {
+      stop "$copy/$port is short of its minimum but has no hold path"
+    }
+    set target [expr {[get_property [lindex $found 0] slack] + [dict get $shortfalls $copy $port]}]
+    set extra [expr {max(0.0, $target - $margin)}]
+    incr short_ports
+    foreach path $found {
+      set slack [get_property $path slack]
+      if {$slack < $target} {
+        incr short_paths [charge [path_pins $path] $slack $extra]
+      }
+    }
+  }
+}
+if {$short_ports != [tcl::mathop::+ 0 {*}[lmap copy [dict keys $shortfalls] {dict size [dict get $shortfalls $copy]}]]} {
+  stop "some ports of $table are no pins of their copy"
 }
 
 file mkdir build/axim_lpm/eco
@@ -62,5 +141,5 @@ dict for {pin entry} $worst {
   puts $channel [format "%s\t%.2f\t%s" $pin $slack $endpoint]
 }
 close $channel
-puts [format "eco_flat: %s %s, %d boundary paths under %.0f ps of hold slack, at %d pins of the top; worst hold slack %.1f ps" \
-  $mode $corner $paths $margin [dict size $worst] [worst_slack -min]]
+puts [format "eco_flat: %s %s, %d boundary paths under %.0f ps of hold slack and %d paths out of %d outputs short of their minimum, at %d pins of the top; worst hold slack %.1f ps" \
+  $mode $corner $paths $margin $short_paths $short_ports [dict size $worst] [worst_slack -min]]
