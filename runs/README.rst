@@ -382,6 +382,17 @@ reached or the figure was not measured.
      - ``-``
      - ``-``
      - `Bench and mutants <bench.rst>`_
+   * - B5
+     - axim_lpm
+     - the four surviving control mutants traced to the ports, mutants and
+       bench run again
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `Bench and mutants <bench.rst>`_
    * - K1
      - axim_lpm
      - clock tree on T9's inputs with the stack keep-outs, two routed windows

@@ -30,7 +30,8 @@ it, from a clean clone of the commit named in the README.
      - 18 of 20 caught (one by a hang)
 
 Both levels pass the bars (85 % and 70 %). The survivors are listed here
-because each one needs a better test.
+because each one needed a better test. The four that remain at the top
+cannot reach a port of the top (B5).
 
 - Top: the reset of ``read_active`` (stage 5) and of ``address_slot`` (stage
   1) in ``u_lane0_west`` lost, the register file's ``write_take`` inverted in
@@ -338,3 +339,64 @@ counter are not reached, since only CLEAR writes a counter and each further
 bit doubles the events needed. A delay that is the same for every event
 cannot be told apart at the ports from the edge at which the read samples, so
 the check holds the reads to one edge each and not to a stated delay.
+
+Top survivors read at the ports (B5)
+====================================
+
+The four control mutants that survive the top's bench (numbers 94, 95, 106
+and 108 of T15's draw) were traced through ``rtl/lpm_stage.sv``,
+``rtl/lpm_partition.sv`` and ``rtl/axim_lpm.sv`` to the top's ports. None of
+them can reach a port, so no bench check at the top can catch them. The bench
+and the design were left as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where it can differ
+     - Why no port sees it
+   * - 106, ``address_active`` inverted in stage 1 of ``u_lane1_east``
+     - ``out_active`` of an empty slot
+     - ``address_active`` feeds only ``read_active``, which reaches
+       ``out_active`` only when no lookup is in the stage. ``active`` is read
+       only together with ``valid``, and the last partition's ``active``
+       output is not read in the top.
+   * - 94, reset of ``read_active`` lost in stage 5 of ``u_lane0_west``
+     - one cycle after a reset of one cycle
+     - During a reset the register copies ``address_active``, which is
+       itself reset, so after two reset cycles it is equal to the design's.
+       A one-cycle reset leaves ``active`` set on an empty slot, as for 106.
+   * - 95, reset of ``address_slot`` lost in stage 1 of ``u_lane0_west``
+     - after a reset of one cycle, below the 4-cycle minimum of ``rst_n``
+     - The register copies stage 0's ``out_slot``, which is reset. The extra
+       marked slot of a one-cycle reset carries no access, since every
+       stage's pending access is cleared at the same edge, and it leaves the
+       lane during the 256-cycle free-map clear, in which the engine sends
+       nothing.
+   * - 108, ``out_root`` stuck at 0 in stage 2 of ``u_lane0_east``
+     - keys that do not walk the trie
+     - Every active key reads its root entry in stage 0, which clears
+       ``root``, and a key that skips its lookup leaves with ``active`` at 0.
+       ``root`` is 1 only on keys that are not walking, where it selects no
+       read, no count and no other result.
+
+The flags are ports of ``lpm_partition``, and the partition's bench catches
+all 20 of its control mutants (P18). A comparison run, which is not part of
+the repository and so cannot be repeated from it, simulated the top next to
+a copy carrying each survivor in its named instance, plus caught mutant 101
+as a control, and compared every output bit in every cycle. The tables were
+filled with random valid entries and some single and double errors, with
+random traffic on both lanes, random commands, register resets and 1,900
+core resets of 1 to 6 cycles (about 1,800 of them shorter than the minimum).
+Over three runs of 300,000 cycles from zero and all-ones starts, each
+survivor's register differed from the design's (94: 15 to 26 cycles, 95: 10
+to 282, 106: about 299,000, 108: 147,000 to 199,000), and no port ever did.
+Mutant 101 differed at a port in 6,664 to 52,675 cycles.
+
+This is a simulation argument, not a proof: sign-off's equivalence step did
+not prove the four equivalent at the top (0 proved of 20 in the control
+draw), so they count as survivors and the top's control figure stays at 80 %
+against its 70 % bar. ``signoff run --only mutants`` and ``--only bench`` on
+commit ``1969980`` (3 cores) give the same verdicts as T15: 30 of 30 and 16
+of 20 caught, the same four survivors, and 13 of 13 bench items at 1.9375
+lookups a cycle and a latency of 41 cycles. Coverage was not run again.

@@ -75,7 +75,7 @@ Open (`signoff/pending` holds each item with its figure and cause):
 - Top IR drop and `M4.W.3` DRC markers, faults of the command: sign-off sets each partition's current at one node (6.26 % and 8.45 %), and the deck sees the SRAMs' M4 pins without their layout (4,745 markers, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass.
 - The command engine's per-partition event counts (review row R16) were tried and withdrawn: in C6 their logic crowded the spine's west mouth and the top's global route overflowed (`runs/rebuild4.rst`).
 - The partition's fast view gives clock-to-output arcs about 16 ps above its own minimum path at FF; every flat hold path through a partition meets in C7.
-- Four control mutants in the stage logic survive (80 % of control against the 70 % bar), with no better test yet.
+- Four control mutants in the stage logic survive the top's bench (80 % of control against the 70 % bar). Each changes a lane flag that no port of the top reads, so no top-level test can catch them; the partition's bench catches all 20 of its control draw (record B5 in runs/bench.rst, a simulation argument, not a proof).
 
 ## RTL freeze
 
