@@ -251,6 +251,16 @@ reached or the figure was not measured.
      - 0 (sign-off)
      - 1,872.3
      - `ECO on the routed die <eco.rst>`_
+   * - E6
+     - axim_lpm
+     - ECO on C7's routed top with the outputs below their hold minimum charged by the per-context check, sign-off timing, flat timing and per-context checks
+     - +3.6 before the ECO (sign-off +30.0)
+     - 0.0
+     - -9.1 before the ECO (sign-off +20.4)
+     - ``-``
+     - 0
+     - 1,990.6
+     - `ECO on the routed die <eco.rst>`_
    * - I1
      - axim_lpm
      - IR stand-in and mesh study on T8

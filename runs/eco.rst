@@ -398,6 +398,81 @@ here without the counter change, so its slack depends on placement and
 routing. The RTL change that shortens it (review row R16) is not in E5.
 Flat timing, IR drop, DRC, LVS, the bench and the views were not run on E5.
 
+Outputs below their hold minimum (E6)
+=====================================
+
+C7's per-context check found the partition's outputs below their hold
+minimum in two places: ``mnt_rsp_*`` of the west copies down to -74.6 ps
+against -63 ps, and ``lane_out_*`` of the east copies down to -48.5 ps
+against -44 ps. Flat hold on those paths met by 22 ps or more, so the top's
+hold repair, which aims at 25 ps of flat slack, left them alone. An output's
+figure in that check rises one for one with the hold slack of the worst
+flat path out of the port, since both count from the required time at the
+port's driver, so the shortfall can be added in the top on the capturing
+side.
+
+The flat step now runs the per-context check at FF in each mode on the
+routed top first, and charges every path out of an output short of its
+minimum plus 5 ps with the slack that the worst path out of that port would
+need, written as its slack less the extra over the 25 ps margin. The ECO's
+loop at the flat pins then adds buffers until that target is reached, with
+the setup guard it already had. The key input paths of commit ``c187357``
+are charged in the same step.
+
+E6 is that flat step and the ECO run by hand on C7's routed top and P18
+(commit ``1969980``, eight threads, build ``/var/cache/axim_lpm/ctx``), then
+the final stage, ``signoff run --only timing`` and the project's flat timing
+and per-context checks::
+
+  eco_flat: func fast, 353 boundary paths under 25 ps of hold slack and 219 paths out of 62 outputs short of their minimum, at 126 pins of the top; worst hold slack -9.1 ps
+  eco_flat: shift fast, 132 boundary paths under 25 ps of hold slack and 129 paths out of 68 outputs short of their minimum, at 111 pins of the top; worst hold slack -0.4 ps
+  eco: 147 boundary pins under 25 ps by flat timing, 265 buffers added before them, 0 short
+  eco: 1031 cells new or resized, 1031 moved, 18 nets ending on a pin at a grid line, 3016 nets to route (1996 wires removed)
+  [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C7 (T15)
+     - E6
+   * - sign-off setup, SS
+     - +30.9 ps
+     - +30.0 ps
+   * - sign-off hold, FF
+     - +21.7 ps
+     - +20.4 ps
+   * - flat setup, SS, ``func``
+     - +44.5 ps
+     - +45.0 ps
+   * - flat hold, FF, ``func``
+     - -2.0 ps (``key0_addr[63]``)
+     - +1.5 ps, inside the partitions
+   * - flat hold, FF, ``shift``
+     - met
+     - +10.0 ps
+   * - ``mnt_rsp_*`` of the west copies, hold side at FF
+     - -69.2 ps ``func``, -74.6 ps ``shift`` (minimum -63)
+     - -56.3 ps, -61.7 ps
+   * - ``lane_out_*`` of the east copies, hold side at FF
+     - -48.5 ps, -44.2 ps (minimum -44)
+     - -40.7 ps, -41.7 ps
+   * - per-context misses, ``func`` and ``shift``
+     - 30 and 45
+     - 0 and 0
+   * - own cells, cell area
+     - 15,818, 1,972.7 um2
+     - 16,064, 1,990.6 um2
+
+All four runs of the per-context check pass, and so do all four runs of flat
+timing. The worst setup-side figure of ``mnt_rsp_*`` in a west copy rose
+from 142.1 to 187.6 ps of its 468 ps. The shortfall was taken at the routed
+top with a 5 ps margin, and the ECO's own routing then took part of it back
+(``shift`` reads 1.3 ps above its minimum in ``u_lane1_west``). Sign-off's
+clock check fails on E6 as on T15, at the register that C7's tree left on a
+branch net (173.4 ps at TT). E6 was not streamed, and its DRC, LVS, IR drop
+and views were not run.
+
 Open
 ====
 
