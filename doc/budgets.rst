@@ -535,6 +535,16 @@ partition's own hold check at that pin is optimistic by the difference. Flat
 hold on these paths meets in C7, by at least 22.1 ps out of every copy at FF.
 The rows were not changed for C7.
 
+Since C7 the top's ECO makes up such a shortfall on the capturing side
+(*Axim-LPM specification*, ECO stage): each path out of an output below its
+minimum plus 5 ps gets the hold slack that raises the output's figure to
+that mark, with buffers in front of the capturing pins in the top. The rows
+stay as they are, so the partition's own hold check at those pins is not
+optimistic. Run by hand on C7's routed top (run E6), the four runs of the
+check passed with no miss. The closest hold-side figures were ``mnt_rsp_*``
+of ``u_lane1_west`` at -56.3 ps in ``func`` and -61.7 ps in ``shift``, and
+``lane_out_*`` of ``u_lane1_east`` at -40.7 ps and -41.7 ps.
+
 Constraints
 ===========
 

@@ -1056,7 +1056,18 @@ At the top, hold on a path across a partition's edge is judged by flat timing
 each copy), because the partition's fast view reads hold at its pins better
 than flat timing does. Each such path under 25 ps is charged to a pin of the
 top, and buffers go in front of that pin in the top only, so that one
-partition layout stays in all four places.
+partition layout stays in all four places. A path from a key or register
+input port is charged to its endpoint too, since its input delay counts from
+a register inside a partition.
+
+The same step runs the per-context check (*Axim-LPM partition budgets*) at FF
+in each mode first. A partition output whose hold-side figure is below its
+minimum plus 5 ps has every path out of it charged with the slack that the
+worst of them needs to make up the shortfall, because the figure rises one
+for one with that slack. The buffers then go in front of the capturing pins
+in the top, and the partition's hold minimums stay as revision 2 sets them.
+On C7's routed top this took the 30 and 45 misses of ``func`` and ``shift``
+to none (run E6).
 
 The register file's command gate reads ``rst_n`` itself (Resets), next to the
 core reset register at the west edge, which needs hold delay on the same net.
