@@ -119,6 +119,95 @@ foreach line $unmended {
   puts "eco: short of the hold margin at $line by flat timing"
 }
 
+# partition inputs over their setup budget
+# The per-context check counts an input's outside share up to the partition
+# pin, whatever room the partition has inside, so the top's own path there
+# must get faster by the listed excess. Its buffers are sized up one at a
+# time, the slowest stage first, and a change stays only if the pin's
+# arrival at SS drops, no hold slack goes under the margin and no new setup
+# miss appears.
+set late {}
+foreach mode {func shift} {
+  set channel [open build/axim_lpm/eco/flat_setup_$mode.tsv]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line "\t"] name excess
+    if {![dict exists $late $name] || $excess > [dict get $late $name]} {
+      dict set late $name $excess
+    }
+  }
+  close $channel
+}
+proc pin_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {![string is double -strict $arrival] || ![string is double -strict $fall]} {
+    puts "eco: FAIL no arrival at [get_full_name $pin]"
+    exit 1
+  }
+  return [expr {max($arrival, $fall)}]
+}
+set stronger {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set sized 0
+set still_late {}
+dict for {name excess} $late {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "eco: FAIL flat timing names $name, which is no pin of the top"
+    exit 1
+  }
+  set start [pin_arrival $pin]
+  set goal [expr {$start - $excess}]
+  set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_ports -quiet [get_full_name $point_pin]] eq ""
+        && [get_property $point_pin direction] eq "output"} {
+      set cell [get_cells -of_objects $point_pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend stages [list [expr {$arrival - $previous}] $cell]
+      }
+    }
+    set previous $arrival
+  }
+  foreach stage [lsort -real -decreasing -index 0 $stages] {
+    set cell [lindex $stage 1]
+    foreach master $stronger {
+      if {[pin_arrival $pin] <= $goal} {
+        break
+      }
+      set before [get_property $cell ref_name]
+      set arrival_before [pin_arrival $pin]
+      set hold_before [worst_slack -min]
+      set setup_before [worst_slack -max]
+      replace_cell $cell $master
+      if {[pin_arrival $pin] >= $arrival_before
+          || [worst_slack -min] < min($hold_before, $hold_margin)
+          || [worst_slack -max] < min($setup_before, 0.0)} {
+        replace_cell $cell $before
+      } else {
+        incr sized
+      }
+    }
+  }
+  set end [pin_arrival $pin]
+  puts [format "eco: %s arrives at %.1f ps at SS, %.1f ps before sizing, to gain %.1f ps" \
+    $name $end $start $excess]
+  if {$end > $goal} {
+    lappend still_late [format "%s %.1f ps" $name [expr {$end - $goal}]]
+  }
+}
+puts [format "eco: %d partition inputs over their setup budget, %d buffers sized up, %d still late" \
+  [dict size $late] $sized [llength $still_late]]
+foreach line $still_late {
+  puts "eco: still over the setup budget less its margin at $line"
+}
+
 # legalize new and resized cells only
 set changed {}
 set locked {}

@@ -134,6 +134,41 @@ if {$short_ports != [tcl::mathop::+ 0 {*}[lmap copy [dict keys $shortfalls] {dic
   stop "some ports of $table are no pins of their copy"
 }
 
+# inputs over their setup budget in the per-context check
+# An input's outside figure is the arrival at its first pin inside, so the
+# top's path to the partition pin must get faster by the excess. Each such
+# pin is listed with the excess over the budget less a margin, and the ECO
+# sizes the top's buffers on that path. C8 read scan_en of both east copies
+# at 505.5 and 502.4 ps against 496 ps with 20 ps to spare inside.
+set setup_margin 10.0
+set table $flat/port_budgets.$mode.slow.tsv
+if {![file readable $table]} {
+  stop "no $table: the per-context check at SS must run first"
+}
+set channel [open $table]
+if {[gets $channel] ne "copy\tport\tdirection\tgroup\toutside\tinside\tbudget"} {
+  stop "unparsed header of $table"
+}
+set late {}
+while {[gets $channel line] >= 0} {
+  set fields [split $line "\t"]
+  if {[llength $fields] != 7} {
+    stop "unparsed line of $table: $line"
+  }
+  lassign $fields copy port direction group outside inside budget
+  set excess [expr {$outside - $budget + $setup_margin}]
+  if {$excess <= 0} {
+    continue
+  }
+  if {$direction eq "input"} {
+    dict set late $copy/$port $excess
+  } else {
+    puts [format "eco_flat: %s/%s, an output, is %.1f ps over its setup budget less the margin, which the ECO does not repair" \
+      $copy $port $excess]
+  }
+}
+close $channel
+
 file mkdir build/axim_lpm/eco
 set channel [open build/axim_lpm/eco/flat_hold_$mode.tsv w]
 dict for {pin entry} $worst {
@@ -141,5 +176,11 @@ dict for {pin entry} $worst {
   puts $channel [format "%s\t%.2f\t%s" $pin $slack $endpoint]
 }
 close $channel
+set channel [open build/axim_lpm/eco/flat_setup_$mode.tsv w]
+dict for {pin excess} $late {
+  puts $channel [format "%s\t%.2f" $pin $excess]
+}
+close $channel
+puts [format "eco_flat: %s, %d partition inputs over their setup budget less %.0f ps" $mode [dict size $late] $setup_margin]
 puts [format "eco_flat: %s %s, %d boundary paths under %.0f ps of hold slack and %d paths out of %d outputs short of their minimum, at %d pins of the top; worst hold slack %.1f ps" \
   $mode $corner $paths $margin $short_paths $short_ports [dict size $worst] [worst_slack -min]]

@@ -102,8 +102,8 @@ axim_lpm-extract: axim_lpm-route
 # Flat timing of the routed top with the partition's netlist and parasitics
 # in each copy, gathered where scripts/flat_design.tcl reads them, lists the
 # hold paths across the partitions' edges for the ECO. The per-context check
-# runs first on the same data, since its misses at outputs are repaired too,
-# and it fails there as long as they stand, so only its table is required.
+# runs first on the same data at SS and FF, since its misses are repaired
+# too, and it fails as long as they stand, so only its table is required.
 TOP_FLAT := build/checks/flat
 axim_lpm-eco-flat: axim_lpm-extract
 	$(STAGE) $(TOP_BUILD)/stamps/eco_flat $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef \
@@ -121,10 +121,12 @@ axim_lpm-eco-flat: axim_lpm-extract
 	    printf '%s\n' 'lpm_partition netlist and parasitics from build/lpm_partition/final.odb' \
 	      'axim_lpm netlist and parasitics from $(TOP_BUILD)/7_route.odb, for the ECO' > $(TOP_FLAT)/sources && \
 	    for mode in func shift; do \
-	      rm -f $(TOP_FLAT)/port_budgets.\$$mode.fast.tsv; \
-	      CORNER=fast MODE=\$$mode sta -no_init -exit -threads $(TOP_THREADS) scripts/port_budgets.tcl \
-	        > $(TOP_BUILD)/logs/7_2_eco_budgets_\$$mode.log 2>&1; \
-	      grep -q '^port_budgets: u_lane1_east [0-9]* ports timed' $(TOP_BUILD)/logs/7_2_eco_budgets_\$$mode.log || exit 1; \
+	      for corner in slow fast; do \
+	        rm -f $(TOP_FLAT)/port_budgets.\$$mode.\$$corner.tsv; \
+	        CORNER=\$$corner MODE=\$$mode sta -no_init -exit -threads $(TOP_THREADS) scripts/port_budgets.tcl \
+	          > $(TOP_BUILD)/logs/7_2_eco_budgets_\$$mode.\$$corner.log 2>&1; \
+	        grep -q '^port_budgets: u_lane1_east [0-9]* ports timed' $(TOP_BUILD)/logs/7_2_eco_budgets_\$$mode.\$$corner.log || exit 1; \
+	      done; \
 	      CORNER=fast MODE=\$$mode sta -no_init -exit -threads $(TOP_THREADS) $(TOP_FLOW)/eco_flat.tcl \
 	        > $(TOP_BUILD)/logs/7_2_eco_flat_\$$mode.log 2>&1 && grep '^eco_flat' $(TOP_BUILD)/logs/7_2_eco_flat_\$$mode.log || exit 1; \
 	    done"
