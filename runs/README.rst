@@ -518,6 +518,26 @@ reached or the figure was not measured.
      - 0 (sign-off 196 and 196 stub markers)
      - 1,972.7
      - `Clean rebuilds C6 and C7 <rebuild4.rst>`_
+   * - P19
+     - lpm_partition
+     - clean rebuild C8, GDS, whole sign-off
+     - -9.0 at global route (sign-off +88.2)
+     - 0.0
+     - +7.8 at global route (sign-off +1.5)
+     - 0
+     - 0
+     - 3,021.6
+     - `Clean rebuild C8 <rebuild5.rst>`_
+   * - T16
+     - axim_lpm
+     - clean rebuild C8, GDS, whole sign-off and the project's checks
+     - +10.9 at global route (sign-off +12.6)
+     - 0.0
+     - +14.9 at global route (sign-off +19.0)
+     - 0
+     - 0
+     - 1,885.7
+     - `Clean rebuild C8 <rebuild5.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and
