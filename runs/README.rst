@@ -261,6 +261,16 @@ reached or the figure was not measured.
      - 0
      - 1,990.6
      - `ECO on the routed die <eco.rst>`_
+   * - E7
+     - axim_lpm
+     - ECO on C8's routed top with the partition inputs over their setup budget sized up, sign-off timing, flat timing and per-context checks
+     - +12.8 at sign-off
+     - 0.0
+     - +18.2 at sign-off
+     - ``-``
+     - 0
+     - ``-``
+     - `ECO on the routed die <eco.rst>`_
    * - I1
      - axim_lpm
      - IR stand-in and mesh study on T8

@@ -473,6 +473,63 @@ clock check fails on E6 as on T15, at the register that C7's tree left on a
 branch net (173.4 ps at TT). E6 was not streamed, and its DRC, LVS, IR drop
 and views were not run.
 
+Inputs over their setup budget (E7)
+===================================
+
+The clean rebuild C8 missed the per-context check at ``scan_en`` of both
+east copies, 505.5 and 502.4 ps outside against 496 ps (*Clean rebuild C8*).
+The flat step now runs the check at SS as well and lists each partition input
+over its budget less 10 ps, and the ECO sizes up the buffers on the top's
+worst path to that pin, slowest stage first. A change stays only if the
+pin's arrival at SS drops, no hold slack falls under the margin and no new
+setup miss appears.
+
+E7 is that flat step and the ECO run by hand on C8's routed top and P19
+(commit ``0de07b8``, eight threads, build ``/var/cache/axim_lpm/ctx2``),
+then the final stage, ``signoff run --only timing`` and the project's flat
+timing and per-context checks::
+
+  eco_flat: func, 2 partition inputs over their setup budget less 10 ps
+  eco: 100 boundary pins under 25 ps by flat timing, 104 buffers added before them, 0 short
+  eco: u_lane0_east/scan_en arrives at 966.1 ps at SS, 987.0 ps before sizing, to gain 18.9 ps
+  eco: u_lane1_east/scan_en arrives at 943.4 ps at SS, 962.7 ps before sizing, to gain 15.8 ps
+  eco: 2 partition inputs over their setup budget, 6 buffers sized up, 0 still late
+  [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C8 (T16)
+     - E7
+   * - sign-off setup, SS
+     - +12.6 ps
+     - +12.8 ps
+   * - sign-off hold, FF
+     - +19.0 ps
+     - +18.2 ps
+   * - sign-off clocks
+     - pass
+     - pass
+   * - flat setup, SS, ``func``
+     - +10.5 ps
+     - +11.0 ps
+   * - flat hold, FF, ``func`` and ``shift``
+     - +1.5 ps, +10.0 ps
+     - +1.5 ps, +10.0 ps
+   * - ``scan_en`` of the east copies, outside at SS
+     - 505.5 ps, 502.4 ps (budget 496)
+     - 456.0 ps, 455.0 ps
+   * - per-context misses, four runs
+     - 2, 0, 0, 0
+     - 0, 0, 0, 0
+
+The outside figure fell by about 49 ps where the ECO measured 19 to 21 ps at
+the partition pin, because the check reads the arrival at the first pin
+inside, which also gains from the faster edge at the pin. E7 was not
+streamed, and its DRC, LVS, IR drop and views were not run. The change is
+in the clean rebuild C9.
+
 Open
 ====
 
