@@ -1069,6 +1069,16 @@ in the top, and the partition's hold minimums stay as revision 2 sets them.
 On C7's routed top this took the 30 and 45 misses of ``func`` and ``shift``
 to none (run E6).
 
+The check also runs at SS. An input whose outside share is over its setup
+budget less 10 ps has the buffers on the top's worst path to its pin sized
+up, slowest stage first, because the top's own timing reads that path
+through the partition's view and counts the room left inside, which the
+budget gives to the partition alone. A change stays only if the pin's
+arrival drops, no hold slack falls under the margin and no new setup miss
+appears. On C8's routed top six buffers took ``scan_en`` of the east copies
+from 505.5 and 502.4 ps outside to 456.0 and 455.0 ps, against 496 ps (run
+E7).
+
 The register file's command gate reads ``rst_n`` itself (Resets), next to the
 core reset register at the west edge, which needs hold delay on the same net.
 At global route the register gets a buffer of its own on the port's net, and
