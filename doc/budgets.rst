@@ -545,6 +545,103 @@ check passed with no miss. The closest hold-side figures were ``mnt_rsp_*``
 of ``u_lane1_west`` at -56.3 ps in ``func`` and -61.7 ps in ``shift``, and
 ``lane_out_*`` of ``u_lane1_east`` at -40.7 ps and -41.7 ps.
 
+Revision 2 in C9
+================
+
+The clean rebuild C9 is the release build of 1.1, with P20 placed four
+times in T17 and the top's ECO making up the hold minimums at outputs and
+the setup budgets at inputs in the top (*Axim-LPM specification*, ECO
+stage). The table gives the worst figure of each port group over the four
+places in the functional mode, read by ``make check-port-budgets`` with both
+levels' extracted parasitics.
+
+.. list-table:: Revision 2 against C9, functional mode
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Ports
+     - Outside
+     - C9 outside
+     - Inside
+     - C9 inside
+     - Minimum
+     - C9 at FF
+     - Misses
+   * - ``lane_in_*``
+     - 242
+     - 196.1
+     - 619.9
+     - 252.0
+     - 0
+     - 37.9
+     - 0
+   * - ``lane_out_*``
+     - 302
+     - 250.2
+     - 559.9
+     - 204.3
+     - -44
+     - -42.2
+     - 0
+   * - ``mnt_req_*``
+     - 456
+     - 386.2
+     - 405.9
+     - 251.8
+     - 0
+     - 66.5
+     - 0
+   * - ``mnt_rsp_*``
+     - 468
+     - 439.6
+     - 393.9
+     - 255.7
+     - -63
+     - -55.8
+     - 0
+   * - ``rst_n``
+     - 165
+     - 123.8
+     - 696.9
+     - 232.9
+     - 0
+     - 29.7
+     - 0
+   * - ``scan_en``
+     - 496
+     - 456.0
+     - 365.9
+     - 353.2
+     - 0
+     - 88.4
+     - 0
+   * - ``scan_in*``
+     - 491
+     - 472.3
+     - 370.9
+     - 238.9
+     - 0
+     - 36.4
+     - 0
+   * - ``scan_out*``
+     - 600
+     - 583.7
+     - 261.9
+     - 204.2
+     - -14
+     - 22.5
+     - 0
+
+All values are in ps. Every port lands within its budget, setup at SS and
+hold at FF, in all four places and in both modes. The closest figures are
+``scan_in*`` of ``u_lane0_east`` (472.3 ps outside against 491 ps),
+``scan_out*`` of ``u_lane0_east`` (583.7 ps against 600 ps) and ``mnt_rsp_*``
+of ``u_lane1_east`` (439.6 ps against 468 ps) on the setup side, and on the
+hold side ``mnt_rsp_*`` of ``u_lane1_west`` at -61.0 ps in ``shift`` against
+-63 ps and ``lane_out_*`` of ``u_lane1_east`` at -42.2 ps against -44 ps.
+``scan_en`` of the east copies, which C8 missed at 505.5 ps, reads
+456.0 ps against 496 ps.
+
 Constraints
 ===========
 

@@ -115,10 +115,10 @@ Plan review
      - The partition run is fed at the landing points of the top's M7 straps
        (20 um pitch) and the top run at the bumps, both at SS.
      - Covered at the partition, and at the top by the stand-in. Sign-off
-       ir of P18 (C7), fed at the landing points, reads 0.633 % on VDD and
+       ir of P20 (C9), fed at the landing points, reads 0.633 % on VDD and
        0.585 % on VSS against 0.75 % (P8 had 0.98 %). The top's sign-off ir
        lumps each partition at one node, so the top's share is read by the
-       project's stand-in (``make check-ir-hier``), 1.52 % and 1.97 % in C7.
+       project's stand-in (``make check-ir-hier``), 1.56 % and 1.96 % in C9.
    * - R11
      - The M4 supply stripes of two stacked SRAMs came 0.048 um apart, and the
        core height was not a whole number of rows.
@@ -139,7 +139,7 @@ Plan review
        supply, and the lane state has to cross an SRAM column.
      - low
      - M5 straps across the whole core, and the lane state crosses on M6.
-     - partition placement. The drop: sign-off ir of P18 (C7), 0.633 %
+     - partition placement. The drop: sign-off ir of P20 (C9), 0.633 %
        against 0.75 % (P8 had 0.98 %).
    * - L3
      - The free-map polarity, the block sizes and the order of strides were
@@ -230,13 +230,13 @@ and R16 in the routed top at six. The specification now settles each of them.
        the total equals four partitions' power.
      - Covered by the project's stand-in. Sign-off's top run counts each
        partition at its own run's 79.7 mW, but places that current at one
-       node in the middle of the instance (8.45 % drop on VSS in C7, a
+       node in the middle of the instance (8.45 % drop on VSS in C9, a
        pending row with a ``tool:`` reason). The stand-in (``make
        check-ir-hier``) places at each of the 342 VDD and 228 VSS landing
        points the current that the partition's own run drew there, SRAM
        power included, and fails unless the four instances add up to four
-       partitions' power (318.63 mW placed against 318.63 mW in C7). It
-       reads 1.52 % on VDD and 1.97 % on VSS for T15.
+       partitions' power (318.633 mW placed against 318.63 mW in C9). It
+       reads 1.56 % on VDD and 1.96 % on VSS for T17.
    * - R14
      - During a long move, a restarted driver writes ALLOC. Held as a level,
        the request survives a core reset that abandons the move, and after the
@@ -272,7 +272,10 @@ and R16 in the routed top at six. The specification now settles each of them.
        reads 84.7 to 139.4 ps outside at the partitions' ``rst_n`` pins
        (``runs/flat_c5.rst``). In the clean rebuild C7, T15's sign-off
        reads the gate at +30.9 ps, its worst setup path, and flat timing
-       reads 64.4 to 148.6 ps outside at those pins, against 165 ps.
+       reads 64.4 to 148.6 ps outside at those pins, against 165 ps. In
+       the clean rebuild C9 (T17) the gate reads +12.8 ps, still the
+       worst setup path, and flat timing reads 58.9 to 123.8 ps outside at
+       those pins.
    * - R16
      - The event counters added all 24 event bits of a cycle in one sum and
        registered it at the command engine. In T13 (release 1.0) the path
@@ -293,6 +296,8 @@ and R16 in the routed top at six. The specification now settles each of them.
        tree: setup +27.8 ps at sign-off, the counter path among those met.
        Clean rebuild C7 with the frozen engine: T15's sign-off setup is
        +30.9 ps, and flat setup +44.5 ps at SS, so the counter path meets.
+       In C9, T17's sign-off setup is +12.8 ps, on the reset gate, and
+       flat setup +11.0 ps at SS.
 
 Protocol model cases
 ====================

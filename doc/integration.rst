@@ -71,13 +71,13 @@ latency into the top's clock tree path arcs after the model is written, and
 fails when it cannot find those arcs. The partition holds no hardened block,
 so its own view needs no such step.
 
-The table gives the figures that the hand-off views of the clean rebuild C7
-state (P18 and T15, ``make handoff``), in which the top's arcs were written
+The table gives the figures that the hand-off views of the clean rebuild C9
+state (P20 and T17, ``make handoff``), in which the top's arcs were written
 with that rewrite. The top's views handed off with release 1.0 (C5, T13)
 predate it and state 183.8 to 205.3 ps on ``clk`` at SS, which is the arrival
 at the partitions' pins alone.
 
-.. list-table:: Clock insertion stated by the views of C7 (ps)
+.. list-table:: Clock insertion stated by the views of C9 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -85,20 +85,20 @@ at the partitions' pins alone.
      - SS
      - TT
      - FF
-   * - ``lpm_partition`` (P18)
-     - 140.8 to 262.9
+   * - ``lpm_partition`` (P20)
+     - 140.7 to 262.9
      - 109.9 to 205.1
-     - 92.5 to 173.3
-   * - ``axim_lpm`` (T15), ``clk``
-     - 371.1 to 526.0
-     - 284.5 to 419.6
-     - 235.9 to 364.6
-   * - ``axim_lpm`` (T15), ``reg_clk``
-     - 463.9 to 488.0
-     - 350.8 to 367.9
-     - 287.5 to 300.3
+     - 92.4 to 173.3
+   * - ``axim_lpm`` (T17), ``clk``
+     - 340.8 to 480.6
+     - 261.8 to 373.7
+     - 217.6 to 318.5
+   * - ``axim_lpm`` (T17), ``reg_clk``
+     - 427.8 to 452.2
+     - 323.1 to 340.6
+     - 264.5 to 277.8
 
-On ``clk`` the earliest register is inside ``u_lane0_west`` at every corner,
+In C7 (T15), on ``clk``, the earliest register is inside ``u_lane0_west`` at every corner,
 and the latest is a key register of an ingress unit at every corner. The
 latest register inside the partitions, in the east copies, comes 15.3 ps
 earlier at SS (510.7 ps), 23.5 ps at TT (396.1 ps) and 32.6 ps at FF
@@ -388,24 +388,24 @@ partition's own run drew there.
    * - ``lpm_partition``
      - 0.633 %
      - 0.585 %
-     - P18, sign-off
+     - P20, sign-off
    * - ``axim_lpm``
-     - 1.52 %
-     - 1.97 %
-     - T15 with P18's currents, stand-in
+     - 1.56 %
+     - 1.96 %
+     - T17 with P20's currents, stand-in
    * - Sum
-     - 2.15 %
+     - 2.19 %
      - 2.55 %
      - against 3 %
    * - ``axim_lpm``, as sign-off reads it
      - 6.26 %
      - 8.45 %
-     - T15, each partition at one node
+     - T17, each partition at one node
 
-All four figures come from the clean rebuild C7. Its top grid had M7 VSS
-stubs across the spine channel, which the grid has dropped since (*Axim-LPM
-specification*, Power). The project's split check (``make check-ir-split``)
-read both levels from that one build and passed.
+All four figures come from the clean rebuild C9, whose top grid has no VSS
+stubs across the spine channel (*Axim-LPM specification*, Power). The
+project's split check (``make check-ir-split``) read both levels from that
+one build and passed.
 
 Partition placements
 ====================
@@ -552,38 +552,23 @@ that run, which may be other than a pass.
 Open items
 ==========
 
-The clean rebuild C7 signs off the partition (P18, also under the release
-bars) and not the top (T15, 26 items passed). The items below are what C7's
-sign-off, flat timing and per-context check leave open. Each miss stands in
-the pending list of the sign-off configuration with its C7 figure and
-cause.
+The clean rebuild C9 signs off the partition (P20, also under the release
+bars) and leaves the top SIGNOFF OPEN (T17), with two items open. Both are
+faults of the tool, and each stands in the pending list of the sign-off
+configuration with its C9 figure and cause.
 
-- Top clocks: the clock slew at TT is 166.8 ps against 60 ps at one register
-  clock pin (``u_ingress0.lane_valid``), in both modes. Every other clock
-  item passes, port skew included (22.5 ps at SS against 44.4 ps). The tree
-  stage now moves a register that the tree builder leaves on a branch net to
-  the nearest leaf, and no rebuild has run with that yet.
-- Top DRC: 196 ``M5.AUX.3`` and 196 ``M6.AUX.3`` markers (a bend on M5 or
-  M6), all under six of the eight VSS stubs across the spine channel, between
-  x = 38.9 and 281.7 um. C5, whose grid had no stubs, had none. The grid has
-  dropped the stubs since, and no rebuild has run without them since C5.
-- Flat timing: hold at FF in ``func`` misses on key inputs into
-  ``u_ingress0``, by 2.0 ps at ``key0_addr[63]``, 0.5 ps at
-  ``key0_addr[37]`` and less than 0.1 ps at ``key0_addr[55]``. Their input
-  delay counts from a reference register inside a partition. Setup meets by
-  44.5 ps at SS, ``shift`` meets at both corners, and every path inside, into
-  and out of each partition copy meets (hold inside by 1.5 ps at FF).
-- Per-context budgets: every port lands within its setup budget of revision 2
-  in all four places and both modes. At FF, ``mnt_rsp_*`` of the west copies
-  (down to -69.2 ps in ``func`` and -74.6 ps in ``shift``, against -63 ps) and
-  ``lane_out_*`` of the east copies (down to -48.5 ps, against -44 ps) lie
-  below their minimum delays, 30 ports in ``func`` and 45 in ``shift``
-  (*Axim-LPM partition budgets*). Flat hold on those paths meets.
-- Sign-off's IR drop at the top (6.26 % and 8.45 %) and its 4,745
-  ``M4.W.3`` markers, all on the partitions' SRAM supply pins, are faults of
-  the tool, with the project's stand-ins in their place (``make
-  check-ir-hier``, ``make check-drc-nested``), which pass on C7.
-- The partition's fast view gives clock-to-output arcs about 16 ps above its
-  own minimum path at FF (measured on P13). The top's 25 ps hold margin
-  covers it in C7, where every flat hold path into or out of a partition
-  meets by at least 22.1 ps.
+- Sign-off's IR drop at the top (6.26 % on VDD and 8.45 % on VSS) sets
+  each partition's whole current at one node in the middle of its supply
+  pins. The project's stand-in (``make check-ir-hier``) feeds each landing
+  point with the current that the partition's own run drew there and reads
+  1.56 % and 1.96 %, within the top's 2.25 % share (Power).
+- Sign-off's DRC at the top reads @M4W3@ ``M4.W.3`` markers, every one on an
+  M4 supply pin of the partitions' SRAMs, which the deck sees without their
+  layout. The partition's own run finds none, and ``make check-drc-nested``
+  holds every marker to those pins.
+
+The release bars allow nothing open, so the top's release run fails on these
+two items. The partition's fast view gives clock-to-output arcs about 16 ps
+above its own minimum path at FF (measured on P13). The top's 25 ps hold
+margin covers it, since every flat hold path into or out of a partition meets
+in C9, by at least 24.7 ps at FF.

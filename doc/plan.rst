@@ -865,10 +865,10 @@ straps of its own net under the pad. ``scripts/bump_sources.tcl`` writes these
 points from the top's grid into ``signoff/axim_lpm.bumps.toml``, and
 ``make axim_lpm-bumps`` fails when the committed file differs from the grid.
 
-In C7, whose top grid still had the VSS stubs across the spine, P18 reads
-0.63 % on VDD and 0.58 % on VSS, and the stand-in on T15 with P18's currents
-reads 1.52 % and 1.97 %, which add to 2.15 % and 2.55 % (both from one
-build). C5, without the stubs, read 2.04 % on VSS at the top.
+In the clean rebuild C9, whose top grid has no stubs across the spine, P20
+reads 0.633 % on VDD and 0.585 % on VSS, and the stand-in on T17 with P20's
+currents reads 1.56 % and 1.96 %, which add to 2.19 % and 2.55 % (both
+from one build). C7, with the stubs, read 1.52 % and 1.97 % at the top.
 
 Clock tree
 ==========
@@ -920,8 +920,8 @@ with the repeaters moved, had its port registers within -14.8 to +16.3 ps of
 the mean after extraction and read 15.5 ps of port skew.
 
 The partition's Liberty view at each corner states its clock insertion as
-clock tree path arcs. P18's slow view states 140.8 to 262.9 ps, and the
-top's tree of T15 was built against the late figure (C7).
+clock tree path arcs. P20's slow view states 140.7 to 262.9 ps, and the
+top's tree of T17 was built against the late figure (C9).
 
 Top
 ---
@@ -953,10 +953,12 @@ The east partitions are some 230 to 430 um from the ``clk`` pin, so the
 common arrival is late, 501.3 ps at SS after global route in T4 and a flop
 mean of 541.4 ps in T8. Hold is repaired at global route only, on the routed
 clock nets, and every input with a 0 ps minimum delay needs hold buffers
-(3,533 in T15's repair at global route and 754 more in its ECO, C7), so a
-shorter trunk is the main lever on both. On T15 sign-off passed 14 of the
-top's 16 clock items, port skew included (22.5 ps at SS). The clock slew at
-TT missed at one register clock pin, in both modes.
+(5,296 in T17's repair at global route and 610 more in its ECO,
+C9), so a shorter trunk is the main lever on both. On T17 sign-off passed
+all 16 of the top's clock items, with 21.2 ps of port skew at SS and
+24.2 ps of clock slew at most at TT. T15 of C7 had missed the slew at one
+register clock pin that the tree builder had left on a branch net, which
+the tree stage now moves to its nearest leaf.
 
 The absolute insertion delay from the ``clk`` pin to the result output
 registers in the east strip is not part of the 444 ps output budget. The
@@ -1102,7 +1104,11 @@ the routed die*). E5, from T13's clock tree, read setup +27.8 ps and hold
 rebuild C7 the stage ran in the chain at both levels. In the top (T15) it
 added 754 hold buffers and 19 buffers before boundary pins and routed with no
 marker, and sign-off read setup +30.9 ps and hold +21.7 ps, where the worst
-setup path is ``rst_n`` through the register file's gate.
+setup path is ``rst_n`` through the register file's gate. In the release
+build C9 (T17) it put 104 buffers before 100 pins by flat timing and
+sized up 6 buffers on the east copies' ``scan_en`` path, routed with
+no marker, and sign-off read setup +12.8 ps, on the same gate, and hold
++18.2 ps.
 
 Sizes and margins
 =================

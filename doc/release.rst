@@ -1,4 +1,48 @@
+======================
+Axim-LPM release notes
+======================
+
+Release 1.1
 ===========
+
+Release 1.1 is tag ``v1.1``. Its layout and figures come from the clean
+rebuild C9, one ``make signoff`` from a fresh clone of commit ``8af2279``
+with an empty ``build/``, followed by ``make handoff``, ``make
+check-handoff`` and ``signoff run --release`` at both levels. The release
+commit differs from ``8af2279`` in the run records, the pending list, the
+recorded sign-off figures, the hand-off manifests and the documents.
+
+The contents are those of 1.0, built again, with these changes in the flow:
+
+- The register file's command gate, which reads ``rst_n`` beside the core
+  reset register, is kept from hold repair at global route and in the ECO.
+- The ECO stage is in the chain at both levels. At the top it repairs by
+  flat timing, in the top only, the hold of paths across a partition's
+  edge and of key inputs, the outputs below their hold minimum and the
+  inputs over their setup budget of the per-context check.
+- Budget revision 2 as corrected from C5's flat timing, with the
+  partition's clock tree regrouped by place and a faster ``scan_en`` tree.
+- The top's tree stage moves a register off a branch net to its nearest
+  leaf, and the spine's VSS stubs are out of the top's grid.
+- The top's hand-off Liberty states the whole clock latency to its
+  registers in its clock tree path arcs.
+
+Status of 1.1
+-------------
+
+The partition passes sign-off in C9 and under the release bars (P20: setup
++88.2 ps, hold +1.5 ps, port skew 21.8 ps, IR drop 0.63 %). The top
+ends SIGNOFF OPEN (T17: setup +12.8 ps, hold +18.2 ps), with two items
+open, both faults of the command: its IR drop (6.26 % and 8.45 %, with
+each partition's current at one node) and its ``M4.W.3`` markers (@M4W3@,
+all on the SRAMs' M4 supply pins). The project's stand-ins pass (IR drop
+1.56 % and 1.96 % at the top, 2.19 % and 2.55 % with the partition's,
+against 3 %; no marker off those pins). The release bars allow nothing
+open, so the top's release run fails on those two items. Flat timing meets
+at SS and FF in both modes, and every partition port lands within revision
+2 in each of the four places. ``signoff/pending`` lists each open item with
+its figure and cause, and the README gives the targets against C9.
+
 Release 1.0
 ===========
 
@@ -10,8 +54,8 @@ list, the recorded sign-off figures and the documents, and in the hand-off
 rules, which since then put the partition's revision 1 constraints beside
 revision 2. The hand-off was made again with that change before its check.
 
-Contents
-========
+Contents of 1.0
+---------------
 
 - RTL of every unit at full size: the partition ``lpm_partition`` with six
   trie stages and twelve 256x64 SRAMs, and the top ``axim_lpm`` with four
@@ -33,8 +77,8 @@ Contents
 - Flat timing reports and the per-context budget check, whose excerpts are
   in ``runs/``.
 
-Status
-======
+Status of 1.0
+-------------
 
 The partition passes sign-off in C5 and under the release bars (P13: setup
 +23.5 ps, hold +0.9 ps, port skew 15.2 ps, IR drop 0.70 %). The top does not
@@ -48,7 +92,7 @@ check misses at ``rst_n`` inside in all four copies and at the east copies'
 its figure and cause, and the README gives the targets against C5.
 
 Not in 1.0
-==========
+----------
 
 - The ECO stage in the chain. It runs by hand at both levels. On C3 it
   cleared the top's hold misses and slew pins but worsened the reset gate's

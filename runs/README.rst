@@ -537,7 +537,7 @@ reached or the figure was not measured.
      - 0
      - 0
      - 3,021.6
-     - `Clean rebuild C8 <rebuild5.rst>`_
+     - `Clean rebuilds C8 and C9 <rebuild5.rst>`_
    * - T16
      - axim_lpm
      - clean rebuild C8, GDS, whole sign-off and the project's checks
@@ -547,17 +547,37 @@ reached or the figure was not measured.
      - 0
      - 0
      - 1,885.7
-     - `Clean rebuild C8 <rebuild5.rst>`_
+     - `Clean rebuilds C8 and C9 <rebuild5.rst>`_
+   * - P20
+     - lpm_partition
+     - clean rebuild C9 (release 1.1), GDS, whole sign-off, release run and hand-off
+     - -9.0 at global route (sign-off +88.2)
+     - 0.0
+     - +7.8 at global route (sign-off +1.5)
+     - 0
+     - 0
+     - 3,021.6
+     - `Clean rebuilds C8 and C9 <rebuild5.rst>`_
+   * - T17
+     - axim_lpm
+     - clean rebuild C9 (release 1.1), GDS, whole sign-off, release run, hand-off and the project's checks
+     - +10.9 at global route (sign-off +12.8)
+     - 0.0
+     - +14.9 at global route (sign-off +18.2)
+     - 0
+     - 0
+     - 1,885.8
+     - `Clean rebuilds C8 and C9 <rebuild5.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and
 ``make axim_lpm-image``. ``lpm_partition_route.png`` is the routed partition
-of P18 and ``axim_lpm_route.png`` the routed top of T15 (C7), drawn by ``make
+of P20 and ``axim_lpm_route.png`` the routed top of T17 (C9), drawn by ``make
 lpm_partition-route-image`` and ``make axim_lpm-route-image``. Each is copied
 here. The project's own checks on T6 and P5 are in `Checks <checks.rst>`_. From P3 on, areas are standard cells after the clock tree and hold
 repair.
 
 ``handoff/lpm_partition.manifest.tsv`` and ``handoff/axim_lpm.manifest.tsv``
-are copies of the manifests that ``flow/handoff/manifest`` wrote in C7's
+are copies of the manifests that ``flow/handoff/manifest`` wrote in C9's
 hand-off: each hand-off file with its size, SHA-256, the database it
 was made from and its run. ``make check-handoff`` passed on both levels.

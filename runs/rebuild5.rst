@@ -1,6 +1,9 @@
-===================
+==========================
+Clean rebuilds C8 and C9
+==========================
+
 Clean rebuild C8
-===================
+================
 
 C8 is one ``make signoff`` from a fresh clone of commit ``1969980`` with an
 empty ``build/``, started at 01:59 and not touched, at 8 threads. It carries
@@ -82,7 +85,7 @@ ECO put 104 buffers before 100 pins with none left short::
   eco: 100 boundary pins under 25 ps by flat timing, 104 buffers added before them, 0 short
 
 The project's checks
-====================
+--------------------
 
 Scan flush (20 chains, 17,068 flops), four-state reset, SLVT share (6.93 %
 partition, 3.58 % top, 6.44 % flat), channels (9.888 um spine, 7.884 um
@@ -139,10 +142,124 @@ falls under the margin and no new setup miss appears (run E7 in *ECO on the
 routed die*).
 
 Open after C8
-=============
+-------------
 
 - The per-context setup side at ``scan_en`` of the east copies (505.5 ps and
   502.4 ps against 496 ps), with its fix in the ECO since C8.
 - The tool rows (IR drop with each partition's current at one node, and
   ``M4.W.3`` on the SRAMs' pins), unchanged with signoff 1.6d.
 - The record item, which takes C8's figures once they stand.
+
+Clean rebuild C9
+================
+
+C9 is one ``make signoff`` from a fresh clone of commit ``8af2279`` with an
+empty ``build/``, started at 04:45 and not touched, at 8 threads. It is C8
+with the ECO's sizing of partition inputs over their setup budget (E7), and
+with C8's figures recorded for the record item. It ended by itself at
+07:00. Its stage reports up to the top's routed database read as C8's, and
+its ECO did what E7 did on C8's routed top::
+
+  eco: 100 boundary pins under 25 ps by flat timing, 104 buffers added before them, 0 short
+  eco: u_lane0_east/scan_en arrives at 966.1 ps at SS, 987.0 ps before sizing, to gain 18.9 ps
+  eco: u_lane1_east/scan_en arrives at 943.4 ps at SS, 962.7 ps before sizing, to gain 15.8 ps
+  eco: 2 partition inputs over their setup budget, 6 buffers sized up, 0 still late
+  eco: 721 cells new or resized, 721 moved, 13 nets ending on a pin at a grid line, 2408 nets to route (1692 wires removed)
+  [INFO DRT-0199]   Number of violations = 0.
+
+P20 signed off as P19 did::
+
+  SIGNOFF PASS lpm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's sign-off read::
+
+  PASS  slack        36 of 36 items passed, 44 s
+  PASS  clocks       16 of 16 items passed, 122 s
+  PASS  routing      6 of 6 items passed, 195 s
+  OPEN  ir           0 of 2 items passed, 276 s
+          fail drop/VDD: 6.2568 % (at most 2.25), 39.4 mV at u_lane0_west (122.85, 164.273) [open: tool: 6.26 % (C8, T16; 6.26 % in C7, 6.27 % in C5), because sig ...
+          fail drop/VSS: 8.4459 % (at most 2.25), 53.2 mV at u_lane1_west (122.805, 53.423) [open: tool: 8.45 % (C8, T16; 8.45 % in C7, 8.46 % in C5), for the sam ...
+  PASS  lvs          7 of 7 items passed, 300 s
+  OPEN  drc          3 of 4 items passed, 563 s
+          fail rule/M4.W.3: 4745 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (433.06, 34.59) in axim_lpm, (433.28, 34.59) i ...
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF OPEN axim_lpm (not signed off): 28 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: The top in C8 and C9, sign-off
+   :header-rows: 1
+
+   * - Figure
+     - C8 (T16)
+     - C9 (T17)
+   * - setup, SS
+     - +12.6 ps
+     - +12.8 ps
+   * - hold, FF
+     - +19.0 ps
+     - +18.2 ps
+   * - clock pin slew, TT, and port skew, SS
+     - 24.1 ps, 20.7 ps
+     - 24.2 ps, 21.2 ps
+   * - ``M4.W.3`` (tool row)
+     - 4,781
+     - @M4W3@
+   * - IR drop by sign-off, VDD and VSS (tool rows)
+     - 6.26 %, 8.45 %
+     - 6.26 %, 8.45 %
+   * - own cells
+     - 14,820
+     - 14,820
+
+The project's checks
+--------------------
+
+Scan flush, four-state reset, SLVT share (6.93 % partition, 3.61 % top, 6.44 % flat), channels, the DRC
+stand-in and the IR stand-in and split passed::
+
+  ir_split: VDD partition 0.63 % (share 0.75 %), top 1.56 % (share 2.25 %), together 2.19 % (limit 3.00 %) pass
+  ir_split: VSS partition 0.58 % (share 0.75 %), top 1.96 % (share 2.25 %), together 2.55 % (limit 3.00 %) pass
+
+Flat timing met in every mode and corner::
+
+  flat_timing: func  slow  setup worst     11.0 ps, total        0.0 ps met
+  flat_timing: func  slow  hold  worst     19.8 ps, total        0.0 ps met
+  flat_timing: func  fast  setup worst    191.0 ps, total        0.0 ps met
+  flat_timing: func  fast  hold  worst      1.5 ps, total        0.0 ps met
+  flat_timing: shift slow  hold  worst     32.5 ps, total        0.0 ps met
+  flat_timing: shift fast  hold  worst     10.0 ps, total        0.0 ps met
+
+The per-context check passed all four runs, with no miss at any port in any
+of the four places::
+
+  port_budgets: func slow pass
+  port_budgets: func fast pass
+  port_budgets: shift slow pass
+  port_budgets: shift fast pass
+
+Hand-off and release runs
+-------------------------
+
+``make handoff`` wrote 14 files for the partition and 12 for the top, each
+listed in its manifest (``runs/handoff/``), and ``make check-handoff``
+passed at both levels, with each level's views made from the database that
+sign-off judged (the top's verdict OPEN). The top's Liberty states ``clk``
+at 340.8 to 480.6 ps at SS and ``reg_clk`` at 427.8 to 452.2 ps.
+``signoff run --release`` ended::
+
+  SIGNOFF PASS lpm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL axim_lpm (not signed off): 28 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars take no pending row, so the top's two tool rows fail there.
+
+Open after C9
+-------------
+
+- The two tool rows of the top (IR drop with each partition's current at one
+  node, 6.26 % and 8.45 %, and 4,745 ``M4.W.3`` markers on the SRAMs' pins),
+  unchanged with signoff 1.6d and retried in C9's sign-off. The stand-ins
+  pass.
+- The top's worst setup path, ``rst_n`` through the register file's command
+  gate, meets by 12.8 ps (C7: 30.9 ps).
+- Flat hold at FF inside the partitions is +1.5 ps, the partition's own
+  figure, and the fast view's optimism of about 16 ps is covered by the top's
+  margin, not removed at its cause.
