@@ -9,8 +9,10 @@ Release 1.1 is tag ``v1.1``. Its layout and figures come from the clean
 rebuild C9, one ``make signoff`` from a fresh clone of commit ``8af2279``
 with an empty ``build/``, followed by ``make handoff``, ``make
 check-handoff`` and ``signoff run --release`` at both levels. The release
-commit differs from ``8af2279`` in the run records, the pending list, the
-recorded sign-off figures, the hand-off manifests and the documents.
+commit differs from ``8af2279`` in the run records, the text of the pending
+rows, the hand-off manifests, the pictures and the documents. The recorded
+sign-off figures in ``runs/signoff.csv`` are C8's, which C9's record item
+found within its 2 % bounds.
 
 The contents are those of 1.0, built again, with these changes in the flow:
 
