@@ -310,9 +310,9 @@ four partitions' pins.
      - reg_clk
      - 145
 
-The lengths are those of the scan flush on the clean rebuild C7 (P18 and
-T15), which shifted all 17,068 flops of the netlist through the 20 chains in
-1,962 shift cycles and passed. C3 and C5 gave the same lengths.
+The lengths are those of the scan flush on the clean rebuild C9 (P20 and
+T17), which shifted all 17,068 flops of the netlist through the 20 chains in
+1,962 shift cycles and passed. C3, C5, C7 and C8 gave the same lengths.
 
 Power
 =====

@@ -94,7 +94,7 @@ Debian's packages.
 
 ## Use
 
-- `bash .ci/run` is the test command: lock, design, bench, mutants and coverage at both levels, the partition flow through global placement with its floorplan check, and the early constraint checks.
+- `bash .ci/run` is the test command (7 of 7 passed at the release commit of 1.1 from a fresh clone with an empty HOME): lock, design, bench, mutants and coverage at both levels, the partition flow through global placement with its floorplan check, and the early constraint checks.
 - `make partition` and `make top` run the flows at 8 threads; `make signoff` builds both levels from scratch, runs `signoff` on each (the partition's beside the top's flow) and then the project's own checks (`make checks`). C9 took from 04:45 to 07:00, with the partition to GDS in about 40 minutes, the top's global route in about 11, its detailed routing in about 28 and its ECO stage in about 20.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode (the partition's revision 2, with revision 1 beside it) and the database of both levels, each with a manifest, and `make check-handoff` holds them to the database that sign-off judged.
 - `make checks` runs the project's own checks: scan flush, four-state reset, SLVT share, channels, flat timing, per-context budgets, the IR split, and the two stand-ins for sign-off's top-level DRC and IR drop (`check-drc-nested`, `check-ir-hier`).
