@@ -5,7 +5,7 @@ Axim-LPM release notes
 Release 1.1
 ===========
 
-Release 1.1 is tag ``v1.1``. Its layout and figures come from the clean
+Release 1.1 is tag ``v1.1``, commit ``1a0cfb1``. Its layout and figures come from the clean
 rebuild C9, one ``make signoff`` from a fresh clone of commit ``8af2279``
 with an empty ``build/``, followed by ``make handoff``, ``make
 check-handoff`` and ``signoff run --release`` at both levels. The release

@@ -49,7 +49,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan, and the top's own chains are stitched after global placement; the partitions' chains pass through in the RTL"
 
-# core reset, straight to the partitions' pins, which allow 533 ps outside
+# core reset, taken by a register at the west edge
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]

@@ -16,7 +16,7 @@ The specification is `doc/plan.rst`, the ports and registers are in
 revisions in `doc/budgets.rst`, the review table in `doc/design_review.rst`
 and the release notes in `doc/release.rst`.
 
-Release 1.1 (tag `v1.1`) comes from the clean rebuild C9: one `make signoff`
+Release 1.1 (tag `v1.1`, commit `1a0cfb1`) comes from the clean rebuild C9: one `make signoff`
 from a fresh clone of commit `8af2279` with an empty `build/`, started once
 and not touched (04:45 to 07:00), followed by the hand-off of both levels,
 `make check-handoff` and `signoff run --release` at both levels. The
