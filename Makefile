@@ -14,6 +14,7 @@ include flow/lpm_partition/rules.mk
 include flow/axim_lpm/rules.mk
 include flow/handoff/rules.mk
 include scripts/checks.mk
+include eco/rules.mk
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks;
 # it goes on past a failing step so that one run lists every miss

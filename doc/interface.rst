@@ -340,8 +340,8 @@ these rules.
        The write has no effect.
    * - ``2'b11``
      - DECERR
-     - A read or write of an unmapped address (0x030 to 0xFFF). A read returns
-       0 and a write has no effect.
+     - A read or write of an unmapped address (0x034 to 0xFFF, and 0x030 to
+       0xFFF in release 1.1). A read returns 0 and a write has no effect.
 
 The registers are listed below. Register-domain registers are reset by
 ``reg_rst_n`` and core-domain registers by ``rst_n``. STATUS combines both.
@@ -432,6 +432,13 @@ The registers are listed below. Register-domain registers are reset by
      - core
      - 0
      - Count of uncorrectable lookup reads, wrapping at 2^32.
+   * - 0x030
+     - ERROR_SOURCE
+     - RO
+     - core
+     - 0
+     - Lane and stage of the first uncorrectable lookup read, see below.
+       Release 1.2 and later.
 
 .. list-table:: CONFIG fields
    :header-rows: 1
@@ -452,6 +459,60 @@ The registers are listed below. Register-domain registers are reset by
    * - [31:16]
      -
      - 0
+
+.. list-table:: ERROR_SOURCE fields
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - valid
+     - Set by the first uncorrectable lookup read after a core reset or a
+       CLEAR.
+   * - [1]
+     - lane
+     - Lane of that read.
+   * - [3:2]
+     -
+     - 0
+   * - [7:4]
+     - stage
+     - Global stage k of that read, 0 to 2S-1. Codes 2S to 15 never occur.
+   * - [8]
+     - more
+     - Another uncorrectable lookup read arrived while valid was 1, or in the
+       same cycle as the one captured.
+   * - [31:9]
+     -
+     - 0
+
+ERROR_SOURCE tells software which of the 4S lane-stage tables to read and
+rewrite after an uncorrectable lookup read. It takes exactly the events that
+the UNCORRECTABLE counter adds. The event of a read reaches ERROR_SOURCE at
+the second core edge after the end of the stage's evaluate cycle, since the
+partition and the maintenance master each register it once. The delay is the
+same for every stage of both lanes. UNCORRECTABLE adds the event one edge
+later, so a read shows it in ERROR_SOURCE one core cycle before the counter.
+
+At an edge at which valid is 0 and one or more events arrive, valid is set,
+and lane and stage take the event of the lowest lane and, within that lane,
+the lowest stage. more is set at the same edge if two or more events arrive
+together. At an edge at which valid is 1 and any event arrives, more is set
+and lane and stage hold. The fields then hold until a core reset or a CLEAR.
+more counts repeats of the captured table too, so a table that is read often
+sets it at once. A CLEAR after the table has been rewritten shows whether
+errors remain elsewhere.
+
+A CLEAR takes effect at one core edge C. At C the register is set to what a
+capture into an all-zero register gives, which is 0 if no event arrives at
+C. The counter drops the events that arrived at C-1, which are then in its
+adder, and counts those from C on, so after a CLEAR both record the same
+events. Events that arrive after software has read ERROR_SOURCE and before C
+are lost from both, and no register shows that they occurred. C follows the
+CMD write by a few cycles that the running engine decides, and STATUS.busy
+reads 0 only after C.
 
 .. list-table:: CMD fields
    :header-rows: 1
@@ -815,15 +876,17 @@ state inside is described in *Axim-LPM specification*, Resets.
      - Keys in the first two cycles are dropped. A key in the third cycle is
        looked up and misses, because enable is 0. The free map is cleared
        while busy and init read 1, and a write to CMD answers SLVERR until
-       then. STATUS shows enable 0 and rebuild 1, the counters, RESULT and
-       RDATA are 0, and a command requested before the reset never runs. Software rebuilds the tables of both lanes and
+       then. STATUS shows enable 0 and rebuild 1, the counters,
+       ERROR_SOURCE, RESULT and RDATA are 0, and a command requested before
+       the reset never runs. Software rebuilds the tables of both lanes and
        then writes SET_ENABLE with value 1.
    * - ``reg_rst_n`` alone
      - The AXI ready and valid outputs are 0. Lookups go on, and a command
        that has started runs to its end.
      - An access in the first cycle is taken. DATA_LO, DATA_HI, PARENT and
-       CMD read 0. STATUS, RESULT, RDATA and the counters are as the core
-       left them. A CMD write whose command had not started before the reset
+       CMD read 0. STATUS, RESULT, RDATA, ERROR_SOURCE and the counters are
+       as the core left them, and ERROR_SOURCE goes on capturing during the
+       reset. A CMD write whose command had not started before the reset
        is discarded.
    * - Both
      - As for each alone.
@@ -954,6 +1017,28 @@ bench are marked as such, and all others are runs of the top-level bench.
        crosses a multiple of 256, up to and past 2^16. Every read must equal
        the count at its own edge for one fixed delay from key to counter).
        Carries into bits 17 to 31 are not reached.
+   * - Uncorrectable reads of several stages or both lanes arriving at
+       ERROR_SOURCE at one edge (release 1.2)
+     - The lowest lane, then the lowest stage, is captured, and more is set.
+       With valid already 1, only more is set.
+     - ``error_source`` (double errors in one entry of each of several stages,
+       read by keys sent so that their events arrive at one edge, in one lane
+       and in both, and again with valid already set).
+   * - CLEAR at the edge at which ERROR_SOURCE captures (release 1.2)
+     - The event of that edge is captured into the cleared register and
+       counted, so no event that the counter counts is missing from
+       ERROR_SOURCE. The events of the edge before are dropped by both.
+     - ``error_source`` (CLEAR under uncorrectable reads in nearly every
+       cycle: after the end of the CLEAR, valid is 1 exactly when the counter
+       is above 0, and a capture of a key sent after the end shows its own
+       lane and stage).
+   * - An ERROR_SOURCE read at the edge at which it captures (release 1.2)
+     - The read returns the register as it stood before that edge, all fields
+       from that one edge. The capture is seen by the next read.
+     - ``error_source`` (reads at every register edge while single events
+       arrive: each read returns either the old value or the new one, and the
+       first read that shows valid 1 comes no later than one register cycle
+       after the first that shows the count above 0).
    * - DATA_LO, DATA_HI or PARENT written while a command runs
      - The write answers OKAY and is read back. The running command uses the
        copies made when it started, and the new values serve the next
@@ -986,6 +1071,26 @@ bench are marked as such, and all others are runs of the top-level bench.
        STATUS.busy reads 0.
      - ``core_reset`` (CMD in the first register cycle after each reset
        and during the clear, then the first 256-entry block at 0).
+   * - ERROR_SOURCE and a core reset (release 1.2)
+     - Let T be the first edge at which ``rst_n`` is sampled 0. ERROR_SOURCE
+       and the counters are reset at edge T+1, and a read taken at T+1 can
+       still return a capture of edge T, which the counter, reset at the same
+       edge, never counts. Reads taken from T+2 until the reset ends, and in
+       the first register cycle after it, return 0. With ``rst_n`` held for at
+       least two cycles, no event of a read made before the reset reaches
+       ERROR_SOURCE or the counters after it, since the partitions and the
+       maintenance master clear their event registers. With a one-cycle
+       reset, the event of a read made in its first cycle can still arrive.
+     - ``core_reset`` (a stage reporting an uncorrectable read of every key
+       sent on both lanes, then a core reset in mid-traffic: ERROR_SOURCE read
+       in the reset, in the first register cycle after it and after the first
+       new event).
+   * - ERROR_SOURCE and a register reset (release 1.2)
+     - ERROR_SOURCE is a core register. It captures during the register reset,
+       and the first read after the reset returns its value as for any read.
+     - ``reg_reset`` (a register reset while uncorrectable reads arrive: the
+       first read after it shows valid 1 with the lane and stage of the first
+       event, including one that arrived during the reset).
    * - A core reset during a move
      - The move stops where it is. The tables may hold a partial copy, or a
        parent written in one lane only, so STATUS.rebuild is set, lookups miss
