@@ -32,14 +32,15 @@ proc port_registers {} {
               }
             }
           } elseif {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
-            lappend pins [sta::find_pin [$inst getName]/CLK]
+            lappend pins [$inst getName]/CLK
           }
         }
       }
       set nets $next
     }
   }
-  return [lsort -unique $pins]
+  # sorted by name: handles sort by address, which differs from run to run
+  return [lmap name [lsort -unique $pins] {sta::find_pin $name}]
 }
 
 # clock pins of every register

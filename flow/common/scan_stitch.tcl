@@ -48,14 +48,16 @@ proc remove_unloaded {net} {
     set driver [$iterm getInst]
     foreach pin [$driver getITerms] {
       if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        lappend inputs [$pin getNet]
+        lappend inputs [[$pin getNet] getName]
       }
     }
     odb::dbInst_destroy $driver
   }
   odb::dbNet_destroy $net
+  # by name, since handles sort by address
+  set block [ord::get_db_block]
   foreach input [lsort -unique $inputs] {
-    remove_unloaded $input
+    remove_unloaded [$block findNet $input]
   }
 }
 
