@@ -299,6 +299,115 @@ and R16 in the routed top at six. The specification now settles each of them.
        In C9, T17's sign-off setup is +12.8 ps, on the reset gate, and
        flat setup +11.0 ps at SS.
 
+Release 1.2 change
+==================
+
+The ERROR_SOURCE register of release 1.2 was reviewed before its RTL patch,
+with only the requirements and the change's specification text as input.
+The cases below failed against that first text. The interface now carries
+each fix, and the runs named are those of the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 29 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - ES1
+     - A one-cycle core reset while a key's double-bit read is in flight. The
+       text said events of keys in flight are dropped, but with the engine
+       out of reset one edge before the partitions clear their event
+       register, the event still reaches ERROR_SOURCE after the reset.
+     - high
+     - The interface gives the guarantee for a reset of at least two cycles,
+       which clears every event register on the way, and states that a
+       one-cycle reset can let the event of its first cycle through.
+     - core_reset (reset in mid-traffic with a stage reporting every key)
+   * - ES2
+     - Reset entry and exit were counted from ``rst_n`` while the register
+       follows the registered reset. A read at the second edge of the reset
+       could return a capture of the first, which the counter, reset at the
+       same edge, never counts.
+     - high
+     - The rule is given in edges from the first edge that samples ``rst_n``
+       at 0: a read at T+1 may return that capture, reads from T+2 and in the
+       first register cycle after the reset return 0.
+     - core_reset
+   * - ES3
+     - The edge at which ERROR_SOURCE takes an event against the counter had
+       two readings. In one of them a CLEAR at the capture edge drops the
+       event from the counter but keeps it in ERROR_SOURCE.
+     - high
+     - ERROR_SOURCE takes an event at the edge at which the counter's adder
+       takes it, the counter adds it one edge later, and a CLEAR at edge C
+       drops the events of C-1 from both and keeps those of C in both.
+     - error_source (CLEAR under reads in nearly every cycle)
+   * - ES4
+     - The edge at which a CLEAR acts was not tied to the CMD write, so a
+       bench could not decide an event that arrives a few cycles after it.
+     - high
+     - The engine decides the edge, and STATUS.busy reads 0 only after it. The
+       bench accepts either outcome between the CMD write and the end of the
+       command, and checks both registers agree after it.
+     - error_source
+   * - ES5
+     - Events that arrive between software's read of ERROR_SOURCE and the
+       CLEAR edge are lost from both registers without trace.
+     - high
+     - None in the register, whose clear is defined by the change. The
+       interface states the loss, and that a CLEAR after rewriting the table
+       shows whether errors remain.
+     - Stated only. No bench check.
+   * - ES6
+     - A CLEAR with no event at its edge left lane, stage and more undefined.
+     - medium
+     - The register becomes what a capture into an all-zero register gives,
+       so 0 without an event.
+     - error_source
+   * - ES7
+     - An uncorrectable lookup read was not tied to a key, so an idle stage
+       reading a stale entry could count.
+     - medium
+     - None needed in the change. The events are exactly those the counter
+       adds, and a stage makes a lookup read only for a key still walking,
+       as Lookups states.
+     - errors, error_source
+   * - ES8
+     - The tie-break by lane and stage assumed the same delay from every
+       source, which the text did not say.
+     - medium
+     - The interface gives the delay, two edges after the evaluate cycle,
+       the same for every stage of both lanes.
+     - error_source (several stages at one edge)
+   * - ES9
+     - more is set by a repeat of the captured table, so it cannot tell a
+       second damaged table from a frequently read bad entry.
+     - medium
+     - None. more is defined by the change. The interface says so, and a
+       CLEAR after the rewrite separates the cases.
+     - error_source
+   * - ES10
+     - Whether ERROR_SOURCE captures during a register reset had two readings.
+     - medium
+     - It is a core register and captures during the register reset.
+     - reg_reset
+   * - ES11
+     - The register names the table but not the entry.
+     - medium
+     - None in the change. READ returns UNCORRECTABLE for a bad entry, so
+       software finds it by reading the table, and MOVE already stops on an
+       uncorrectable read.
+     - commands, errors (1.1 runs)
+   * - ES12
+     - The sizes were written for S = 6 only, and codes 2S to 15 of the stage
+       field were not stated.
+     - low
+     - The fields are given in terms of S, and codes 2S to 15 never occur.
+     - error_source (field encoding)
+
 Protocol model cases
 ====================
 
