@@ -137,3 +137,14 @@ lpm_partition-images: lpm_partition-place | $(PARTITION_BUILD)/logs
 	  $(PARTITION_FLOW)/images.tcl -- \
 	  bash -c "for image in floorplan placement; do IMAGE=\$$image QT_QPA_PLATFORM=offscreen \
 	    $(call PARTITION_OPENROAD,image_\$$image) -gui $(PARTITION_FLOW)/images.tcl || exit 1; done"
+
+# Release 1.2's views: write_timing_model's clocked arcs timed again with the
+# derates, each corner in a session of its own
+PARTITION_VIEWS_1_2 := $(PARTITION_BUILD)/views_1_2
+.PHONY: lpm_partition-views-1.2
+lpm_partition-views-1.2: lpm_partition-fill | $(PARTITION_BUILD)/logs
+	$(STAGE) $(PARTITION_BUILD)/stamps/views_1_2 $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef \
+	  $(PARTITION_FLOW)/views_1_2.tcl $(PARTITION_COMMON) constraints/lpm_partition/func.sdc -- \
+	  bash -c "$(foreach corner,slow typical fast,VIEW_CORNER=$(corner) DATABASE=$(PARTITION_BUILD)/final.odb \
+	    SPEF=$(PARTITION_BUILD)/final.spef VIEWS=$(PARTITION_VIEWS_1_2) \
+	    $(call PARTITION_OPENROAD,9_views_1_2_$(corner)) $(PARTITION_FLOW)/views_1_2.tcl &&) true"
