@@ -1110,6 +1110,44 @@ sized up 6 buffers on the east copies' ``scan_en`` path, routed with
 no marker, and sign-off read setup +12.8 ps, on the same gate, and hold
 +18.2 ps.
 
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 adds the ERROR_SOURCE register (*Axim-LPM interface*,
+Registers) as a functional ECO of the routed top of 1.1. The RTL, the bench
+and the scripts of 1.1 stay as they are, so that ``make`` still builds the
+1.1 databases, and the change lives in ``eco/``: the RTL and bench patches,
+which ``make eco-sources`` applies to a copy under ``build/axim_lpm_eco/src``,
+and the scripts of the ECO stage. The partition's database, GDS and layout are
+not touched.
+
+The patched RTL goes through the top's own synthesis (``make eco-synth``).
+The registers that the change adds are those of that netlist with no
+namesake in the routed top, and the registers whose next state it alters are
+listed in ``eco/changed_registers``: seven bits of the register file's read
+data, its read response and its write response. For each of them the stage
+copies the fan-in cone from the patched netlist into the routed database, up
+to registers, ports and macros, which it finds there by name. A port is
+taken behind its input buffer. The old cones of the changed registers are
+removed as far as they fed nothing else. Equivalence against the patched
+netlist proves the result, so a missing entry in the list shows there.
+
+The new registers are scan flops of the synthesized size. Each takes the
+clock leaf and the scan enable net of the nearest register that the same
+clock port reaches through buffers alone, and all of them go into a top chain
+ahead of the nearest register of that chain, so scan stays full. New cells
+start at the mean place of the cells they meet, and the fill cells within
+10 um of them are taken out. They are then legalized with every other cell
+locked, so that no cell of 1.1 moves. Slew, capacitance, setup and hold are
+repaired with no margin for setup and 5 ps for hold. The nets that changed
+and those crossing a new cell on M2 or below are routed again with the rest
+of the routing kept, as in the ECO stage above. The rows are filled again
+under names of their own, and the final session extracts the parasitics and
+writes the database and DEF, from which the GDS is streamed as for 1.1.
+
+The ECO stage reads the partition's corrected timing views of release 1.2
+(Partition views, below), and so do its sign-off, flat timing and hand-off.
+
 Sizes and margins
 =================
 

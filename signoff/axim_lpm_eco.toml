@@ -4,9 +4,10 @@ design = "eco/design.json"
 # four routed partitions in the GDS take the decks and extraction past the stock time-outs
 patience = 3
 
+# the partition's views of release 1.2, with its clocked arcs timed with the derates
 [vars]
-partition_views = "build/lpm_partition/views"
-typical_view = "build/axim_lpm/partition_views"
+partition_views = "build/lpm_partition/views_1_2"
+typical_view = "build/lpm_partition/views_1_2"
 
 [files]
 synth = "build/axim_lpm_eco/synth.v"

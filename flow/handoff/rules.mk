@@ -9,13 +9,18 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_PARTITION_DATABASE ?= $(PARTITION_BUILD)/final.odb
 HANDOFF_PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds
 HANDOFF_PARTITION_RUN ?= $(PARTITION_BUILD)/logs/7_fill.log
-HANDOFF_TOP_DATABASE ?= $(TOP_BUILD)/final.odb
-HANDOFF_TOP_GDS ?= $(TOP_BUILD)/final.gds
-HANDOFF_TOP_RUN ?= $(TOP_BUILD)/logs/8_final.log
+# Release 1.2 hands off the ECO'd top and the partition's corrected timing
+# views. Release 1.1's are made by make handoff-1.1.
+HANDOFF_TOP_DATABASE ?= $(ECO_BUILD)/final.odb
+HANDOFF_TOP_GDS ?= $(ECO_BUILD)/final.gds
+HANDOFF_TOP_RUN ?= $(ECO_BUILD)/logs/3_final.log
+HANDOFF_TOP_GDS_RUN ?= $(ECO_BUILD)/logs/4_gds.log
+HANDOFF_PARTITION_VIEWS ?= $(ECO_PARTITION_VIEWS)
+HANDOFF_PARTITION_VIEW_RUN ?= $(PARTITION_BUILD)/logs/9_views_1_2
 
 # sign-off runs that judged them
 HANDOFF_PARTITION_SIGNOFF ?= build/signoff/lpm_partition
-HANDOFF_TOP_SIGNOFF ?= build/signoff/axim_lpm
+HANDOFF_TOP_SIGNOFF ?= build/signoff/axim_lpm_eco
 
 # constraints of each mode, and revision 1 of the partition's beside revision 2
 # Each file keeps its place below the level's constraints folder, so a
@@ -58,7 +63,7 @@ handoff-lpm_partition-layout: | $(HANDOFF)/logs
 handoff-lpm_partition-views: | $(HANDOFF)/logs
 	$(call handoff_copy,lpm_partition/lpm_partition.lef,$(HANDOFF_PARTITION_DATABASE),$(PARTITION_BUILD)/logs/9_views_slow.log,$(TOP_PARTITION_LEF))
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_copy,lpm_partition/lpm_partition_$(corner).lib,$(HANDOFF_PARTITION_DATABASE),$(PARTITION_BUILD)/logs/9_views_$(corner).log,$(PARTITION_VIEWS)/lpm_partition_$(corner).lib) &&) true
+	  $(call handoff_copy,lpm_partition/lpm_partition_$(corner).lib,$(HANDOFF_PARTITION_DATABASE),$(HANDOFF_PARTITION_VIEW_RUN)_$(corner).log,$(HANDOFF_PARTITION_VIEWS)/lpm_partition_$(corner).lib) &&) true
 
 # The kit has one set of extraction rules, so the three corners' parasitics
 # are one extraction.
@@ -80,7 +85,7 @@ handoff-axim_lpm: handoff-axim_lpm-layout handoff-axim_lpm-lef handoff-axim_lpm-
 
 handoff-axim_lpm-layout: | $(HANDOFF)/logs
 	$(call handoff_copy,axim_lpm/axim_lpm.odb,$(HANDOFF_TOP_DATABASE),$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_DATABASE))
-	$(call handoff_copy,axim_lpm/axim_lpm.gds,$(HANDOFF_TOP_DATABASE),$(TOP_BUILD)/logs/9_gds.log,$(HANDOFF_TOP_GDS))
+	$(call handoff_copy,axim_lpm/axim_lpm.gds,$(HANDOFF_TOP_DATABASE),$(HANDOFF_TOP_GDS_RUN),$(HANDOFF_TOP_GDS))
 	$(call handoff_step,axim_lpm/axim_lpm.v,$(HANDOFF_TOP_DATABASE),$(HANDOFF)/logs/axim_lpm_netlist.log,scripts/write_netlist.tcl,,\
 	  env DATABASE=$(HANDOFF_TOP_DATABASE) NETLIST=$(HANDOFF)/axim_lpm/axim_lpm.v \
 	    $(call HANDOFF_OPENROAD,axim_lpm_netlist) scripts/write_netlist.tcl)

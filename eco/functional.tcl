@@ -1,0 +1,729 @@
+source flow/common/libraries.tcl
+read_libraries -vts {LVT SLVT} -corners {slow fast} -macros {fakeram7_256x32} \
+  -blocks [list [list $::env(TOP_PARTITION_LEF) $::env(TOP_PARTITION_SLOW) $::env(TOP_PARTITION_FAST)]]
+read_db $::env(START_DB)
+set_kit_dont_use
+set ::clock_tree_built 1
+read_sdc constraints/axim_lpm/func.sdc
+set_propagated_clock [all_clocks]
+set_kit_wire_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_spef -corner slow $::env(START_SPEF)
+read_spef -corner fast $::env(START_SPEF)
+
+set eco_build $::env(ECO_BUILD)
+file mkdir $eco_build/reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc timing_summary {stage} {
+  set line [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d setup and %d hold endpoints failing" \
+    $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  puts "eco: $line"
+}
+
+# the register file's worst path, before
+timing_summary before
+report_checks -path_delay max -to [get_pins -quiet u_axil_regs.cmd_word*/D] -format full_clock_expanded \
+  -fields {slew cap input_pins} -digits 1 > $eco_build/reports/regs_path_before.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $eco_build/reports/setup_before.rpt
+
+# The router's incremental mode must see every edit, so it starts before them.
+global_route -start_incremental
+
+# cells and connections before the change
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+  set location_before([$inst getName]) [$inst getLocation]
+}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+# netlist of the patched RTL, in a database of its own
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(SYNTH_DB)
+set synth [[$synth_db getChip] getBlock]
+
+proc is_register {master} {
+  return [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [$master getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+# registers to build: those the patched RTL adds, and those listed as changed
+set targets {}
+foreach inst [$synth getInsts] {
+  if {[is_register [$inst getMaster]] && [$block findInst [$inst getName]] eq "NULL"} {
+    dict set targets [$inst getName] new
+  }
+}
+set channel [open $::env(CHANGED)]
+foreach line [split [read $channel] \n] {
+  set pattern [string trim [regsub {#.*} $line {}]]
+  if {$pattern eq ""} {
+    continue
+  }
+  set matched 0
+  foreach inst [$synth getInsts] {
+    if {[is_register [$inst getMaster]] && [string match [string map {[ \\[ ] \\]} $pattern] [string map {\\ {}} [$inst getName]]]} {
+      if {[$block findInst [$inst getName]] eq "NULL"} {
+        puts "eco: FAIL changed register [$inst getName] is not in the start database"
+        exit 1
+      }
+      dict set targets [$inst getName] changed
+      incr matched
+    }
+  }
+  if {!$matched} {
+    puts "eco: FAIL pattern $pattern matches no register of the patched netlist"
+    exit 1
+  }
+}
+close $channel
+
+# fan-in cones of the targets, up to registers, ports and macros
+set cone {}
+set pending {}
+dict for {name kind} $targets {
+  foreach iterm [[$synth findInst $name] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+}
+set seen {}
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    puts "eco: FAIL net [$net getName] of the patched netlist has no driver"
+    exit 1
+  }
+  if {[string match *dbBTerm $driver]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[is_register $master] || [$master isBlock]} {
+    continue
+  }
+  dict set cone [$inst getName] $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+}
+puts "eco: [dict size $targets] registers to build, [dict size $cone] gates in their cones"
+
+# database nets for the patched netlist's nets
+# A leaf is taken where the start database has it: the same register's
+# output, or a port behind its input buffer.
+set db [ord::get_db]
+set created_nets 0
+proc new_net {} {
+  global block created_nets
+  incr created_nets
+  return [odb::dbNet_create $block eco_net_$created_nets]
+}
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    puts "eco: FAIL port $name is not in the start database"
+    exit 1
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+proc mapped_net {net} {
+  global block cone net_map
+  set name [$net getName]
+  if {[info exists net_map($name)]} {
+    return $net_map($name)
+  }
+  set driver [driver_of $net]
+  if {[string match *dbBTerm $driver]} {
+    set net_map($name) [port_net [$driver getName]]
+    return $net_map($name)
+  }
+  set inst_name [[$driver getInst] getName]
+  if {[dict exists $cone $inst_name]} {
+    set net_map($name) [new_net]
+    return $net_map($name)
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    puts "eco: FAIL $inst_name drives a cone but is not in the start database"
+    exit 1
+  }
+  set pin [$inst findITerm [[$driver getMTerm] getName]]
+  set target [$pin getNet]
+  if {$target eq "NULL"} {
+    set target [new_net]
+    $pin connect $target
+  }
+  set net_map($name) $target
+  return $target
+}
+
+# new registers, as scan flops of the same size and threshold
+set added {}
+dict for {name kind} $targets {
+  if {$kind ne "new"} {
+    continue
+  }
+  set source [$synth findInst $name]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$source getMaster] getName] -> size vt]} {
+    puts "eco: FAIL new register $name is a [[$source getMaster] getName], which has no scan twin here"
+    exit 1
+  }
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+  lappend added $inst
+}
+
+# gates of the cones, under new names
+foreach {name source} $cone {
+  set suffix [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+  set inst [odb::dbInst_create $block [$db findMaster [[$source getMaster] getName]] eco_$suffix]
+  if {$inst eq "NULL"} {
+    puts "eco: FAIL no cell for $name ([[$source getMaster] getName])"
+    exit 1
+  }
+  foreach iterm [$source getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isInputSignal] == 0 && [$iterm isOutputSignal] == 0} {
+      continue
+    }
+    [$inst findITerm [[$iterm getMTerm] getName]] connect [mapped_net $net]
+  }
+  lappend added $inst
+}
+
+# register inputs and outputs
+set old_inputs {}
+dict for {name kind} $targets {
+  set source [$synth findInst $name]
+  set inst [$block findInst $name]
+  set input [$inst findITerm D]
+  if {$kind eq "changed"} {
+    lappend old_inputs [$input getNet]
+    $input disconnect
+  }
+  $input connect [mapped_net [[$source findITerm D] getNet]]
+  if {$kind eq "new"} {
+    set output [$source findITerm QN]
+    if {[$output getNet] ne "NULL"} {
+      set net_name [[$output getNet] getName]
+      if {![info exists net_map($net_name)]} {
+        set net_map($net_name) [new_net]
+      }
+      [$inst findITerm QN] connect $net_map($net_name)
+    }
+  }
+}
+
+# logic that fed only the old inputs
+set removed {}
+proc remove_dead {name} {
+  global block removed
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [driver_of $net]
+  set inputs {}
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[is_register [$inst getMaster]] || [[$inst getMaster] isBlock]} {
+      return
+    }
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {[$iterm isOutputSignal] && $other ne "NULL" && [$other getName] ne $name} {
+        return
+      }
+      if {[$iterm isInputSignal] && $other ne "NULL"} {
+        lappend inputs [$other getName]
+      }
+    }
+    lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead $input
+  }
+}
+foreach net [lsort -unique [lmap net $old_inputs {$net getName}]] {
+  remove_dead $net
+}
+puts "eco: [llength $added] cells added, [llength $removed] removed, $created_nets nets created"
+
+# first places, each new cell at the mean of the placed cells it meets
+# New cells that meet only new cells take their places from the rounds before.
+foreach inst $added {
+  set place([$inst getName]) {}
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $added {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set name [$neighbour getName]
+        if {$name eq [$inst getName] || [[$neighbour getMaster] isBlock]} {
+          continue
+        }
+        if {[info exists place($name)]} {
+          if {$place($name) eq {}} {
+            continue
+          }
+          lassign $place($name) x y
+        } else {
+          lassign [$neighbour getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      set next([$inst getName]) [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    }
+  }
+  foreach name [array names next] {
+    set place($name) $next($name)
+  }
+  array unset next
+}
+# The change sits beside the register file, in the west strip between the
+# core's edge and the partitions, from 10 um below the register file to 20 um
+# above it. Each new cell keeps the place it took above, moved into that area.
+set regs_y0 1e18
+set regs_y1 -1e18
+foreach inst [$block getInsts] {
+  if {[string match u_axil_regs.* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set regs_y0 [expr {min($regs_y0, $y)}]
+    set regs_y1 [expr {max($regs_y1, $y)}]
+  }
+}
+set strip_x1 1e18
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lpm_partition"} {
+    set strip_x1 [expr {min($strip_x1, [[$inst getBBox] xMin])}]
+  }
+}
+set core [$block getCoreArea]
+set area [list [$core xMin] [expr {max([$core yMin], $regs_y0 - 10 * $dbu)}] \
+  [expr {$strip_x1 - $dbu}] [expr {min([$core yMax], $regs_y1 + 20 * $dbu)}]]
+lassign $area area_x0 area_y0 area_x1 area_y1
+puts [format "eco: cells of the change placed in %.1f %.1f %.1f %.1f um" \
+  {*}[lmap value $area {expr {double($value) / $dbu}}]]
+foreach inst $added {
+  if {$place([$inst getName]) eq {}} {
+    puts "eco: FAIL [$inst getName] meets no placed cell"
+    exit 1
+  }
+  lassign $place([$inst getName]) x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max($x, $area_x0), $area_x1 - $width)}]
+  set y [expr {min(max($y, $area_y0), $area_y1 - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# clocks of the new registers
+# Each takes the leaf net of the nearest register that the same clock port
+# reaches through buffers alone, so no gated branch.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [string match *dbBTerm $driver]} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set clock_of {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $added $inst] >= 0} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {![dict exists $clock_of [$net getName]]} {
+    dict set clock_of [$net getName] [clock_port $net]
+  }
+  lappend domain([dict get $clock_of [$net getName]]) $inst
+}
+proc nearest {inst candidates} {
+  lassign [$inst getLocation] x y
+  set best NULL
+  set best_distance 1e18
+  foreach other $candidates {
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set new_registers {}
+dict for {name kind} $targets {
+  if {$kind eq "new"} {
+    lappend new_registers [$block findInst $name]
+  }
+}
+foreach inst $new_registers {
+  set source [$synth findInst [$inst getName]]
+  set port [clock_port [[$source findITerm CLK] getNet]]
+  if {$port eq "" || ![info exists domain($port)]} {
+    puts "eco: FAIL [$inst getName] has no clock port in the patched netlist, or no register of the start database shares it"
+    exit 1
+  }
+  set sibling [nearest $inst $domain($port)]
+  [$inst findITerm CLK] connect [[$sibling findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$sibling findITerm SE] getNet]
+  puts "eco: [$inst getName] clocked from [[[$sibling findITerm CLK] getNet] getName], as [$sibling getName]"
+}
+
+# scan, the new registers ahead of the nearest register of a top chain
+if {[llength $new_registers]} {
+  set chain_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && [lsearch -exact $new_registers $inst] < 0
+        && [[$inst findITerm SI] getNet] ne "NULL"} {
+      lappend chain_flops $inst
+    }
+  }
+  set entries {}
+  foreach inst $new_registers {
+    lappend entries [list $inst {*}[$inst getLocation]]
+  }
+  set ordered [lmap entry [lsort -integer -index 1 $entries] {lindex $entry 0}]
+  set next_flop [nearest [lindex $ordered end] $chain_flops]
+  set scan_input [$next_flop findITerm SI]
+  set previous [$scan_input getNet]
+  $scan_input disconnect
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [new_net]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  $scan_input connect $previous
+  puts "eco: [llength $ordered] registers stitched ahead of [$next_flop getName]"
+}
+
+# room on the rows: the fill cells of that area go
+set fillers 0
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] > $area_x0 && [$box xMin] < $area_x1 && [$box yMax] > $area_y0 && [$box yMin] < $area_y1} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+puts "eco: $fillers fill cells taken out of that area"
+global_connect
+
+# legalize, every start cell held where it is
+proc legalize_changed {} {
+  global block master_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize_changed
+timing_summary placed
+
+# repair of the new logic
+# New nets have no parasitics until the next extraction, so the repair
+# counts them without wire (EST-0027).
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10 -verbose
+legalize_changed
+check_placement -verbose
+global_connect
+timing_summary repaired
+
+# nets to route again
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists location_before($name)] || $location_before($name) ne [$inst getLocation]
+      || $master_before($name) ne [[$inst getMaster] getName]} {
+    lappend moved $inst
+  }
+}
+
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# Wires that cross a new or moved cell on M2 and below would cover its
+# pins, so those nets are routed again too.
+set height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows {}
+foreach inst $moved {
+  set box [$inst getBBox]
+  for {set row [expr {[$box yMin] / $height}]} {$row * $height < [$box yMax]} {incr row} {
+    dict lappend rows $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set segment [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  $paths begin [$net getWire]
+  set covers 0
+  while {!$covers && [$paths getNextPath $path]} {
+    while {!$covers && [$paths getNextShape $segment]} {
+      set shape [$segment cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? [[[$shape getVia] getBottomLayer] getName] : [[$via getBottomLayer] getName]}]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 V1 M2}} {
+        continue
+      }
+      for {set row [expr {[$shape yMin] / $height}]} {!$covers && $row * $height < [$shape yMax]} {incr row} {
+        if {![dict exists $rows $row]} {
+          continue
+        }
+        foreach area [dict get $rows $row] {
+          lassign $area x0 y0 x1 y1
+          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+            set covers 1
+            break
+          }
+        }
+      }
+    }
+  }
+  if {$covers} {
+    dict set touched [$net getName] $net
+  }
+}
+
+# Wires that end on a pin of their own net on a line of the routing grid.
+# A router tile whose edge lies on that line holds the end of the wire but
+# none of the pin's access points, and the router stops on that pin
+# (DRT-1231, on untouched scan pins in runs E1 and E3). Those nets are
+# routed again as well.
+set grid [$block getGCellGrid]
+foreach x [$grid getGridX] {
+  set grid_x($x) 1
+}
+foreach y [$grid getGridY] {
+  set grid_y($y) 1
+}
+set decoder [odb::dbWireDecoder]
+set grid_ends 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set ends {}
+  set layer NULL
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set layer [expr {$layer eq [$via getTopLayer] ? [$via getBottomLayer] : [$via getTopLayer]}]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+      if {[info exists grid_x($x)] || [info exists grid_y($y)]} {
+        lappend ends $layer $x $y
+      }
+    }
+  }
+  if {![llength $ends]} {
+    continue
+  }
+  set on_pin 0
+  foreach iterm [$net getITerms] {
+    foreach shape [$iterm getGeometries] {
+      lassign $shape pin_layer box
+      foreach {end_layer x y} $ends {
+        if {$end_layer eq $pin_layer && $x >= [$box xMin] && $x <= [$box xMax]
+            && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set on_pin 1
+        }
+      }
+    }
+  }
+  if {$on_pin} {
+    dict set touched [$net getName] $net
+    incr grid_ends
+  }
+}
+
+set destroyed 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts [format "eco: %d cells new, resized or moved, %d nets ending on a pin at a grid line, %d nets to route (%d wires removed)" \
+  [llength $moved] $grid_ends [dict size $touched] $destroyed]
+global_route -end_incremental -resistance_aware -congestion_report_file build/axim_lpm/reports/7_eco_congestion.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $eco_build/reports/eco_congestion.rpt
+
+# route the touched nets, every other net keeping its wire
+# Should a pin that the change left alone have no access point for its old
+# wire, the router stops on it (DRT-1231): that net then loses its wire as
+# well, and the router starts again.
+set restarts 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $eco_build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$restarts >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    puts "eco: routing failed ($message)"
+    exit 1
+  }
+  set separator [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+  set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+  odb::dbWire_destroy [$net getWire]
+  puts "eco: [$net getName] loses its wire for a pin without access point, and routing starts again"
+  incr restarts
+}
+
+# fill the rows again, under names of their own
+filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+# cells and nets against the start
+set added_cells 0
+set resized_cells 0
+set moved_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)]} {
+    incr added_cells
+  } elseif {$master_before($name) ne [[$inst getMaster] getName]} {
+    incr resized_cells
+  } elseif {$location_before($name) ne [$inst getLocation]} {
+    incr moved_cells
+  }
+}
+set removed_cells 0
+foreach name [array names master_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+puts [format "eco: against the start, %d cells added, %d removed, %d resized, %d moved, %d nets routed again" \
+  $added_cells $removed_cells $resized_cells $moved_cells [dict size $touched]]
+write_db $eco_build/eco.odb
