@@ -1136,13 +1136,13 @@ The new registers are scan flops of the synthesized size. Each takes the
 clock leaf and the scan enable net of the nearest register that the same
 clock port reaches through buffers alone, and all of them go into a top chain
 ahead of the nearest register of that chain, so scan stays full. New cells
-start at the mean place of the cells they meet, and the fill cells within
-10 um of them are taken out. They are then legalized with every other cell
-locked, so that no cell of 1.1 moves. Slew, capacitance, setup and hold are
+start at the mean place of the cells they meet, moved into the west strip
+from 10 um below the register file to 20 um above it. The fill cells are
+taken out first and the rows are filled again at the end. The new cells are
+legalized with every other cell locked, so that no cell of 1.1 moves. Slew, capacitance, setup and hold are
 repaired with no margin for setup and 5 ps for hold. The nets that changed
 and those crossing a new cell on M2 or below are routed again with the rest
-of the routing kept, as in the ECO stage above. The rows are filled again
-under names of their own, and the final session extracts the parasitics and
+of the routing kept, as in the ECO stage above. The final session extracts the parasitics and
 writes the database and DEF, from which the GDS is streamed as for 1.1.
 
 The ECO stage reads the partition's corrected timing views of release 1.2

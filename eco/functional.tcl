@@ -29,6 +29,10 @@ report_checks -path_delay max -to [get_pins -quiet u_axil_regs.cmd_word*/D] -for
   -fields {slew cap input_pins} -digits 1 > $eco_build/reports/regs_path_before.rpt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $eco_build/reports/setup_before.rpt
 
+# The rows are filled again at the end, so the fill goes first and every
+# repair finds room beside its pin.
+remove_fillers
+
 # The router's incremental mode must see every edit, so it starts before them.
 global_route -start_incremental
 
@@ -483,19 +487,6 @@ if {[llength $new_registers]} {
   puts "eco: [llength $ordered] registers stitched ahead of [$next_flop getName]"
 }
 
-# room on the rows: the fill cells of that area go
-set fillers 0
-foreach inst [$block getInsts] {
-  if {![string match FILLER* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMax] > $area_x0 && [$box xMin] < $area_x1 && [$box yMax] > $area_y0 && [$box yMin] < $area_y1} {
-    odb::dbInst_destroy $inst
-    incr fillers
-  }
-}
-puts "eco: $fillers fill cells taken out of that area"
 global_connect
 
 # legalize, every start cell held where it is
@@ -672,7 +663,6 @@ dict for {name net} $touched {
 }
 puts [format "eco: %d cells new, resized or moved, %d nets ending on a pin at a grid line, %d nets to route (%d wires removed)" \
   [llength $moved] $grid_ends [dict size $touched] $destroyed]
-global_route -end_incremental -resistance_aware -congestion_report_file build/axim_lpm/reports/7_eco_congestion.rpt
 global_route -end_incremental -resistance_aware -congestion_report_file $eco_build/reports/eco_congestion.rpt
 
 # route the touched nets, every other net keeping its wire
@@ -699,8 +689,8 @@ while {1} {
   incr restarts
 }
 
-# fill the rows again, under names of their own
-filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# fill the rows again
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
