@@ -82,3 +82,31 @@ input_ns = [0.0, 2.0]
 name = ["res0_*", "res1_*", "s_axil_*", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# The ECO starts from the routed top of 1.1, whose ports, pins and outline
+# stay. The netlist and its logic change by design, the clock tree gains the
+# new registers as sinks, and new cells take sites on the base layers, so
+# those keeps are left out. So is placement, which counts a removed cell as
+# moved: the change removes the old read-data logic of the register file,
+# hold buffers of the 1.1 flow among it, whose names differ from build to
+# build. That no cell of 1.1 moves is the goal cells_moved below.
+[frozen]
+start = "build/axim_lpm/final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# the ECO's own targets, from its plan (specification, Functional ECO of release 1.2)
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1200
