@@ -150,6 +150,7 @@ while {[llength $pending]} {
 puts "eco: [dict size $targets] registers to build, [dict size $cone] gates in their cones"
 
 # database nets for the patched netlist's nets
+set leaf_nets {}
 # A leaf is taken where the start database has it: the same register's
 # output, or a port behind its input buffer.
 set db [ord::get_db]
@@ -205,6 +206,7 @@ proc mapped_net {net} {
     set target [new_net]
     $pin connect $target
   }
+  lappend ::leaf_nets [$target getName]
   set net_map($name) $target
   return $target
 }
@@ -506,6 +508,47 @@ proc legalize_changed {} {
     $inst setPlacementStatus PLACED
   }
 }
+legalize_changed
+
+# A register of 1.1 that feeds the change from afar, such as the maintenance
+# master's event register at the spine, gets a buffer beside it for the new
+# loads, since its own net carries the event counter's path, which has little
+# to spare. The new nets have no parasitics for the repair below to see.
+set leaf_buffers 0
+foreach name [lsort -unique $leaf_nets] {
+  set net [$block findNet $name]
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [string match *dbBTerm $driver]} {
+    continue
+  }
+  set new_loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $added [$iterm getInst]] >= 0} {
+      lappend new_loads [$iterm getInst]/[[$iterm getMTerm] getName]
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![llength $new_loads]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distance [expr {abs($sum_x / [llength $new_loads] - $driver_x) + abs($sum_y / [llength $new_loads] - $driver_y)}]
+  if {$distance < 10 * $dbu} {
+    continue
+  }
+  set buffer eco_leaf_$leaf_buffers
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::find_net $name] \
+    -load_pins [lmap pin $new_loads {sta::find_pin $pin}] \
+    -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+    -buffer_name $buffer -net_name ${buffer}_net
+  lappend added [$block findInst $buffer]
+  incr leaf_buffers
+}
+puts "eco: $leaf_buffers buffers beside registers that feed the change from over 10 um"
 legalize_changed
 timing_summary placed
 

@@ -11,7 +11,7 @@ set y1 -1e18
 set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match eco_* $name] && ![string match *error_* $name]} {
+  if {![string match eco_* $name] && ![string match u_cmd_engine.error_* $name]} {
     continue
   }
   set box [$inst getBBox]
@@ -33,7 +33,7 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 select -name eco_* -type Inst -highlight 0
-select -name *error_* -type Inst -highlight 1
+select -name u_cmd_engine.error_* -type Inst -highlight 1
 save_image -area $area -width 700 $eco_build/eco_area.png
 if {![file exists $eco_build/eco_area.png]} {
   error "image: no picture written"
