@@ -540,12 +540,19 @@ foreach name [lsort -unique $leaf_nets] {
   if {$distance < 10 * $dbu} {
     continue
   }
-  set buffer eco_leaf_$leaf_buffers
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::find_net $name] \
-    -load_pins [lmap pin $new_loads {sta::find_pin $pin}] \
-    -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
-    -buffer_name $buffer -net_name ${buffer}_net
-  lappend added [$block findInst $buffer]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] eco_leaf_$leaf_buffers]
+  set branch [odb::dbNet_create $block eco_leaf_${leaf_buffers}_net]
+  foreach pin $new_loads {
+    set separator [string last / $pin]
+    set load [[$block findInst [string range $pin 0 [expr {$separator - 1}]]] findITerm [string range $pin [expr {$separator + 1}] end]]
+    $load disconnect
+    $load connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
   incr leaf_buffers
 }
 puts "eco: $leaf_buffers buffers beside registers that feed the change from over 10 um"
