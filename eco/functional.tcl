@@ -526,7 +526,7 @@ foreach name [lsort -unique $leaf_nets] {
   set sum_y 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [lsearch -exact $added [$iterm getInst]] >= 0} {
-      lappend new_loads [$iterm getInst]/[[$iterm getMTerm] getName]
+      lappend new_loads $iterm
       lassign [[$iterm getInst] getLocation] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
@@ -542,9 +542,7 @@ foreach name [lsort -unique $leaf_nets] {
   }
   set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] eco_leaf_$leaf_buffers]
   set branch [odb::dbNet_create $block eco_leaf_${leaf_buffers}_net]
-  foreach pin $new_loads {
-    set separator [string last / $pin]
-    set load [[$block findInst [string range $pin 0 [expr {$separator - 1}]]] findITerm [string range $pin [expr {$separator + 1}] end]]
+  foreach load $new_loads {
     $load disconnect
     $load connect $branch
   }

@@ -33,8 +33,8 @@ ECO_VIEWS := $(TOP_PARTITION_LEF) $(ECO_PARTITION_VIEWS)/lpm_partition_slow.lib 
 ECO_ENV := TOP_PARTITION_SLOW=$(ECO_PARTITION_VIEWS)/lpm_partition_slow.lib \
   TOP_PARTITION_FAST=$(ECO_PARTITION_VIEWS)/lpm_partition_fast.lib
 
-eco-synth-db: eco-synth $(TOP_PARTITION_LEF)
-	$(STAGE) $(ECO_BUILD)/stamps/synth_db $(ECO_BUILD)/synth.v $(TOP_PARTITION_LEF) eco/synth_db.tcl $(TOP_COMMON) -- \
+eco-synth-db: eco-synth $(TOP_PARTITION_LEF) lpm_partition-views-1.2
+	$(STAGE) $(ECO_BUILD)/stamps/synth_db $(ECO_BUILD)/synth.v $(ECO_VIEWS) eco/synth_db.tcl $(TOP_COMMON) -- \
 	  env SYNTH=$(ECO_BUILD)/synth.v SYNTH_DB=$(ECO_BUILD)/synth.odb $(ECO_ENV) \
 	    $(call ECO_OPENROAD,1_synth_db) eco/synth_db.tcl
 

@@ -1,10 +1,14 @@
 set limit 10.0
-set path build/axim_lpm/final.odb
+set top_build build/axim_lpm
+if {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne ""} {
+  set top_build $::env(TOP_BUILD)
+}
+set path $top_build/final.odb
 if {![file exists $path]} {
-  set path build/axim_lpm/4_place.odb
+  set path $top_build/4_place.odb
 }
 if {![file exists $path]} {
-  puts "channels: FAIL the top has no final.odb or 4_place.odb"
+  puts "channels: FAIL the top has no final.odb or 4_place.odb in $top_build"
   exit 1
 }
 read_db $path

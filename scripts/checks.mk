@@ -3,38 +3,51 @@ CHECK_THREADS := 1
 CHECK_OPENROAD := openroad -no_init -exit -threads $(CHECK_THREADS)
 CHECK_STA := sta -no_init -exit -threads $(CHECK_THREADS)
 
-.PHONY: checks check-scan-flush check-four-state check-slvt-share check-channels \
+# top under check, its sign-off run and results
+CHECK_TOP_BUILD ?= build/axim_lpm
+CHECK_TOP_NAME ?= axim_lpm
+CHECK_TOP_SIGNOFF ?= build/signoff/$(CHECK_TOP_NAME)
+CHECK_RESULTS ?= build/checks
+CHECK_ENV = TOP_BUILD=$(CHECK_TOP_BUILD) TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF) TOP_SIGNOFF_NAME=$(CHECK_TOP_NAME) \
+  CHECKS=$(CHECK_RESULTS)
+
+.PHONY: checks checks-eco check-scan-flush check-four-state check-slvt-share check-channels \
   check-flat-inputs check-flat-timing check-port-budgets check-ir-split check-drc-nested check-ir-hier \
   check-handoff
 
 checks: check-scan-flush check-four-state check-slvt-share check-channels check-flat-timing \
   check-port-budgets check-drc-nested check-ir-hier check-ir-split
 
+# The ECO'd top runs the same targets in a make of its own, since one make
+# runs each target once. Both tops share the partition's build and sign-off.
+checks-eco:
+	$(MAKE) checks CHECK_TOP_BUILD=$(ECO_BUILD) CHECK_TOP_NAME=axim_lpm_eco CHECK_RESULTS=build/checks_eco
+
 check-scan-flush:
-	scripts/scan_flush lpm_partition
-	scripts/scan_flush axim_lpm
+	$(CHECK_ENV) scripts/scan_flush lpm_partition
+	$(CHECK_ENV) scripts/scan_flush axim_lpm
 
 check-four-state:
-	scripts/four_state lpm_partition
-	scripts/four_state axim_lpm
+	$(CHECK_ENV) scripts/four_state lpm_partition
+	$(CHECK_ENV) scripts/four_state axim_lpm
 
 check-slvt-share:
-	$(CHECK_OPENROAD) scripts/slvt_share.tcl
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/slvt_share.tcl
 
 check-channels:
-	$(CHECK_OPENROAD) scripts/channels.tcl
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/channels.tcl
 
 # netlists and parasitics of both levels, once for both flat checks
 check-flat-inputs:
-	scripts/flat_prepare
+	$(CHECK_ENV) scripts/flat_prepare
 
 # each corner in a session of its own; every session runs before the verdict
 check-flat-timing: check-flat-inputs
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    log=build/checks/flat/$$mode.$$corner.log; \
-	    CORNER=$$corner MODE=$$mode $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    log=$(CHECK_RESULTS)/flat/$$mode.$$corner.log; \
+	    $(CHECK_ENV) CORNER=$$corner MODE=$$mode $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    grep -E '^flat' $$log || failed=1; \
 	  done; \
 	done; \
@@ -46,8 +59,8 @@ check-port-budgets: check-flat-inputs
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    log=build/checks/flat/port_budgets.$$mode.$$corner.log; \
-	    CORNER=$$corner MODE=$$mode $(CHECK_STA) scripts/port_budgets.tcl > $$log 2>&1 || failed=1; \
+	    log=$(CHECK_RESULTS)/flat/port_budgets.$$mode.$$corner.log; \
+	    $(CHECK_ENV) CORNER=$$corner MODE=$$mode $(CHECK_STA) scripts/port_budgets.tcl > $$log 2>&1 || failed=1; \
 	    grep -E '^port_budgets' $$log || failed=1; \
 	  done; \
 	done; \
@@ -57,20 +70,20 @@ check-port-budgets: check-flat-inputs
 # the stand-in's results, which the split compares by their hashes. Another
 # build's folders can be given in their place.
 IR_SIGNOFF ?= build/signoff
-IR_TOP_ODB ?= build/axim_lpm/final.odb
+IR_TOP_ODB ?= $(CHECK_TOP_BUILD)/final.odb
 IR_BLOCK_CONFIG ?= signoff/lpm_partition.toml
 IR_BUMPS ?= signoff/axim_lpm.bumps.toml
-IR_CHECKS ?= build/checks
+IR_CHECKS ?= $(CHECK_RESULTS)
 
 check-ir-split:
-	scripts/ir_split $(IR_SIGNOFF) $(IR_CHECKS)/ir_hier
+	$(CHECK_ENV) scripts/ir_split $(IR_SIGNOFF) $(IR_CHECKS)/ir_hier
 
 # The top's deck sees the partitions' SRAMs, which have no layout, without their
 # pins. The M4 width markers must all lie on those pins, where the partition's
 # own run, which draws them, finds none.
 check-drc-nested:
-	TOP_ODB=build/axim_lpm/final.odb BLOCK_ODB=build/lpm_partition/final.odb \
-	  TOP_MARKERS=build/signoff/axim_lpm/drc/violations.txt \
+	TOP_ODB=$(CHECK_TOP_BUILD)/final.odb BLOCK_ODB=build/lpm_partition/final.odb \
+	  TOP_MARKERS=$(CHECK_TOP_SIGNOFF)/drc/violations.txt \
 	  BLOCK_MARKERS=build/signoff/lpm_partition/drc/violations.txt \
 	  openroad -python -exit scripts/drc_nested.py
 
@@ -82,7 +95,7 @@ check-ir-hier:
 	mkdir -p $(IR_CHECKS); \
 	failed=0; \
 	for net in VDD VSS; do \
-	  NET=$$net MODE=landing TOP_ODB=$(IR_TOP_ODB) POWER_TSV=$(IR_SIGNOFF)/axim_lpm/power/instances.tsv \
+	  NET=$$net MODE=landing TOP_ODB=$(IR_TOP_ODB) POWER_TSV=$(IR_SIGNOFF)/$(CHECK_TOP_NAME)/power/instances.tsv \
 	    BUMPS=$(IR_BUMPS) BLOCK_REPORT=$(IR_SIGNOFF)/lpm_partition/report.json \
 	    BLOCK_CURRENT=$(IR_SIGNOFF)/lpm_partition/ir/$$net.current.csv BLOCK_CONFIG=$(IR_BLOCK_CONFIG) \
 	    OUT=$(IR_CHECKS)/ir_hier $(CHECK_OPENROAD) scripts/ir_hier.tcl > $(IR_CHECKS)/ir_hier.$$net.log 2>&1 || failed=1; \

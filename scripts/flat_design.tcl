@@ -3,6 +3,9 @@ set mode $::env(MODE)
 set levels {lpm_partition axim_lpm}
 set copies {u_lane0_west u_lane0_east u_lane1_west u_lane1_east}
 set flat build/checks/flat
+if {[info exists ::env(CHECKS)] && $::env(CHECKS) ne ""} {
+  set flat $::env(CHECKS)/flat
+}
 
 proc stop {message} {
   puts "flat: FAIL $message"

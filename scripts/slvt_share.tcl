@@ -4,18 +4,23 @@
 set limit 28.0
 set failures 0
 
-proc database {level} {
+set top_build build/axim_lpm
+if {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne ""} {
+  set top_build $::env(TOP_BUILD)
+}
+
+proc database {level folder} {
   foreach stage {final 4_place} {
-    if {[file exists build/$level/$stage.odb]} {
-      return build/$level/$stage.odb
+    if {[file exists $folder/$stage.odb]} {
+      return $folder/$stage.odb
     }
   }
-  puts "slvt_share: FAIL $level has no final.odb or 4_place.odb"
+  puts "slvt_share: FAIL $level has no final.odb or 4_place.odb in $folder"
   exit 1
 }
 
-proc count_cells {level} {
-  set path [database $level]
+proc count_cells {level folder} {
+  set path [database $level $folder]
   set db [odb::dbDatabase_create]
   odb::read_db $db $path
   set block [[$db getChip] getBlock]
@@ -55,8 +60,8 @@ proc judge {label cells slvt} {
   }
 }
 
-lassign [count_cells lpm_partition] partition_cells partition_slvt
-lassign [count_cells axim_lpm] top_cells top_slvt copies
+lassign [count_cells lpm_partition build/lpm_partition] partition_cells partition_slvt
+lassign [count_cells axim_lpm $top_build] top_cells top_slvt copies
 if {$copies != 4} {
   puts "slvt_share: FAIL the top has $copies partition instances, not 4"
   exit 1
