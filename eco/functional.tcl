@@ -540,17 +540,29 @@ foreach name [lsort -unique $leaf_nets] {
   if {$distance < 10 * $dbu} {
     continue
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] eco_leaf_$leaf_buffers]
-  set branch [odb::dbNet_create $block eco_leaf_${leaf_buffers}_net]
+  # a repeater every 80 um or less on the way to the new loads, since the
+  # repair sees no wire on these nets
+  set load_x [expr {round($sum_x / [llength $new_loads])}]
+  set load_y [expr {round($sum_y / [llength $new_loads])}]
+  set repeaters [expr {int($distance / (80.0 * $dbu))}]
+  set source $net
+  for {set stage 0} {$stage <= $repeaters} {incr stage} {
+    set name eco_leaf_${leaf_buffers}[expr {$stage ? "_$stage" : ""}]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $branch
+    set fraction [expr {double($stage) / ($repeaters + 1)}]
+    $buffer setLocation [expr {round($driver_x + $fraction * ($load_x - $driver_x))}] \
+      [expr {round($driver_y + $fraction * ($load_y - $driver_y))}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    set source $branch
+  }
   foreach load $new_loads {
     $load disconnect
-    $load connect $branch
+    $load connect $source
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  $buffer setLocation $driver_x $driver_y
-  $buffer setPlacementStatus PLACED
-  lappend added $buffer
   incr leaf_buffers
 }
 puts "eco: $leaf_buffers buffers beside registers that feed the change from over 10 um"

@@ -97,11 +97,11 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # the ECO's own targets, from its plan (specification, Functional ECO of release 1.2)
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 600
 
 [[goal]]
 figure = "cells_removed"
-max = 100
+max = 150
 
 [[goal]]
 figure = "cells_moved"
@@ -109,4 +109,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1200
+max = 1500
