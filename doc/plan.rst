@@ -1148,6 +1148,32 @@ writes the database and DEF, from which the GDS is streamed as for 1.1.
 The ECO stage reads the partition's corrected timing views of release 1.2
 (Partition views, below), and so do its sign-off, flat timing and hand-off.
 
+Partition views
+===============
+
+The top reads the partition through its abstract and three Liberty views,
+each written from the routed partition in a session of its own by
+``write_timing_model``. That command sets the SDC's derates aside while it
+times, and it writes each output's latest path into the clock-to-output arc.
+The views of 1.1 therefore gave arcs 16.5 to 22.5 ps later at FF than the
+partition's earliest path with the early derate (C10), which a reader takes
+as hold margin, and arcs 16.6 to 23.6 ps earlier at SS than its latest path
+with the late derate.
+
+Release 1.2 writes its views with ``flow/lpm_partition/views_1_2.tcl``
+(``make lpm_partition-views-1.2``). It writes the model as before and then
+times every clocked arc again with the derates, at every load of the arc's
+table less the pin capacitance that the view states: the earliest path at FF
+and the latest at SS and TT for the clock-to-output arcs, and the setup and
+hold checks of the inputs. The clock tree path values, the transition tables
+and the pin capacitances stay as the command writes them.
+``scripts/check_fast_view.tcl`` compares each output's arc in the fast view
+with the earliest path at FF and fails on a port more than 2 ps late. It
+fails on the view of 1.1 (worst +22.5 ps) and passes on that of 1.2 (worst
++0.1 ps), and ``make lpm_partition-check-fast-view`` requires both outcomes.
+The top of 1.1 keeps the views it was built with. The ECO, its sign-off, flat
+timing and the hand-off of 1.2 read the new ones.
+
 Sizes and margins
 =================
 
