@@ -549,6 +549,33 @@ constraints to the files that sign-off read, and the partition's LEF and
 Liberty to the files that the top's sign-off read. It prints the verdict of
 that run, which may be other than a pass.
 
+Release 1.2
+===========
+
+Release 1.2 adds the ERROR_SOURCE register at 0x030, read-only in the core
+domain, and moves the start of the unmapped range to 0x034 (*Axim-LPM
+interface*, Registers). Its top is the routed top of 1.1 with a functional
+ECO, so the ports, pins, outline and every cell of 1.1 stay in place, and
+the partition is that of 1.1. The hand-off of 1.2 (``make handoff``) holds
+the ECO'd top and the partition's views of 1.2, whose clocked arcs are timed
+with the derates (*Axim-LPM specification*, Partition views). The hand-off of
+1.1 is made by ``make handoff-1.1``.
+
+Rebuilds
+========
+
+From commit ``36433b8`` on, two builds of one commit at the flow's thread
+counts give the same databases at every stage, whatever the folder. Two
+copies in folders of different names built the partition and the top of 1.1
+with SHA-256 equal to the hand-off manifests of 1.1 (``runs/rebuild6.rst``).
+A rebuild is checked against a release by comparing the SHA-256 of its
+``final.odb`` at both levels with the ``database_sha256`` column of the
+release's manifests in ``runs/handoff/``. Builds before that commit, such as
+C10, can part at the partition's clock tree and then give other databases,
+with figures within the record's 2 % of the period on slack. The thread
+count must be the flow's (8 for the partition, the top and the ECO), since
+the tools' results depend on it.
+
 Open items
 ==========
 
