@@ -1,0 +1,69 @@
+================================
+The functional ECO of release 1.2
+================================
+
+The ERROR_SOURCE register was added to the routed top of 1.1 by the ECO stage
+of ``eco/`` (*Axim-LPM specification*, Functional ECO of release 1.2). The
+stage was tried by hand on the top of the clean rebuild C10 (run E8, in
+several rounds), then ran in the chain of the clean rebuild C11, the build of
+release 1.2 (run E9).
+
+Trial on C10 (E8)
+=================
+
+The patched RTL synthesized to 7,174 cells against 6,941 for 1.1, with seven
+new flops, all ``DFFHQNx1``. The stage found 17 registers to build (the seven
+new ones, seven bits of ``s_axil_rdata``, both bits of ``s_axil_rresp`` and
+one of ``s_axil_bresp``) and 290 gates in their cones::
+
+  eco: 17 registers to build, 290 gates in their cones
+  eco: 297 cells added, 71 removed, 297 nets created
+  eco: cells of the change placed in 2.2 118.2 20.6 200.6 um
+  eco: 7 registers stitched ahead of u_mnt_master.rd_data_q\[39\]$_DFF_P_
+
+The rounds each stopped on one fault, fixed in the stage before the next:
+
+- The hold repair's buffers found no free site beside their pins, since the
+  rows are filled (``DPL-0036`` on ``hold8979``). The fill now goes before
+  the edits, and the rows are filled again at the end. Sign-off's ``frozen``
+  check counts no fill cell, as a run that only refilled C10's top showed
+  (0 cells added, removed or moved).
+- A line copied from the ECO stage of 1.1 ended the router's incremental mode
+  a second time, and ``global_route`` crashed in
+  ``dbBlockCallBackObj::removeOwner``.
+- Extracted, the top read setup -212.9 ps on the UNCORRECTABLE counter's
+  path, from ``u_mnt_master.uncorrectable_events[6]`` to
+  ``u_cmd_engine.uncorrectable_add[2]``. The event register's QN took 291.0
+  ps, since its own net now also carried the new priority logic's wire to the
+  west strip. A register of 1.1 that feeds the change from over 10 um away
+  now gets a buffer beside it for the new loads (65 in C10's top).
+- Sign-off's ``electrical`` found 24 pins over the 320 ps slew limit, up to
+  455.2 ps at ``eco_11819/B``, on the net of a leaf buffer at x = 274.6 um
+  that drove 258 um to the west strip. The repair sees no wire on new nets
+  (``EST-0027``), so a far leaf now gets a repeater every 80 um at most.
+- Sign-off's ``equiv`` left ``u_cmd_engine.acc_data[58]`` and ``[63]``
+  undecided against the patched netlist, whose synthesis maps their cones
+  otherwise than 1.1's. Their cones are now copied from the patched netlist
+  too (``eco/changed_registers``).
+
+The round before the last two fixes routed with no marker and read, after
+extraction, setup +10.9 ps and hold +3.5 ps in the flow, and at sign-off
+setup +20.0 ps and hold +3.5 ps. The register file's worst path, from
+``rst_n`` to ``u_axil_regs.cmd_word[17]``, went from +29.1 ps before the
+change to +19.1 ps after it in the flow's reports
+(``reports/regs_path_before.rpt`` and ``regs_path_after.rpt`` of the stage)::
+
+  PASS  frozen       4 of 4 items passed, 66 s
+  ERROR equiv        5 of 6 items passed, 84 s
+  FAIL  electrical   7 of 13 items passed, 46 s
+  PASS  slack        36 of 36 items passed, 46 s
+  PASS  lvs          7 of 7 items passed, 300 s
+  PASS  routing      6 of 6 items passed, 269 s
+  PASS  bench        14 of 14 items passed, 95 s
+  PASS  gatesim      20 of 20 items passed, 182 s
+  PASS  goals        7 of 7 items passed, 0 s
+  figures: cells_added=378 cells_removed=71 cells_resized=0 cells_moved=0 nets_rerouted=1080
+
+Its ``ir`` (6.26 % and 8.45 %) and ``drc`` (4,548 ``M4.W.3`` markers) items
+fail for the causes of the top's two ``tool:`` rows. That run's figures were
+recorded in ``runs/signoff.csv`` as the first of the ECO configuration.
