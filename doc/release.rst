@@ -2,6 +2,34 @@
 Axim-LPM release notes
 ======================
 
+Release 1.2
+===========
+
+Release 1.2 adds one register, ERROR_SOURCE at 0x030, which gives the lane and
+global stage of the first uncorrectable lookup read after a core reset or a
+CLEAR, and whether more followed (*Axim-LPM interface*, Registers). The
+unmapped range now starts at 0x034, and a write to 0x030 answers SLVERR.
+Nothing else seen at the ports changes.
+
+The change is made as an ECO. The RTL, bench and scripts of 1.1 are as they
+were, so ``make`` still builds the databases of 1.1, and ``eco/`` holds the
+RTL and bench patches and the ECO stage, which adds the change to the routed
+top of 1.1 with its own sign-off configuration
+(``signoff/axim_lpm_eco.toml``). The partition's database and layout are
+those of 1.1. Besides the register, 1.2 brings:
+
+- Partition timing views whose clocked arcs are timed with the derates, so
+  the fast view no longer states 16.5 to 22.5 ps of hold margin that is not
+  there (*Axim-LPM specification*, Partition views). The ECO, its sign-off,
+  flat timing and the hand-off read them. The top of 1.1 keeps its views.
+- Repeatable builds. Two clock pin lists of the flow were sorted by memory
+  address. They are now sorted by name, which changes no part of the design,
+  and a build of 1.1 now gives C9's databases byte for byte.
+- ``make signoff`` builds both levels of 1.1, then the ECO, and signs off the
+  partition and the ECO'd top, with the project's checks on the ECO'd top
+  (``make checks-eco``). ``make signoff-1.1`` and ``make handoff-1.1`` keep
+  the sequence of 1.1.
+
 Release 1.1
 ===========
 
