@@ -29,6 +29,41 @@ partition layout in all four places, and every partition port lands within
 budget revision 2 in each of the four places. Release 1.0 (commit
 `259514e`, C5) is described in `doc/release.rst` as well.
 
+## Release 1.2, in progress
+
+Release 1.2 adds the ERROR_SOURCE register (0x030) as a functional ECO on the
+routed top of 1.1 (`eco/`, specification section Functional ECO of release
+1.2), reads the partition through corrected timing views, and makes builds
+repeat. It is not released. What stands:
+
+- The RTL and bench patches pass design, bench (10 runs), coverage (99.75 %
+  and 99.09 %) and mutants (30 of 30, 16 of 20 control) under the ECO's
+  sign-off configuration, and CI (9 of 9 passed at commit `2810fb4`).
+- The ECO stage ran by hand on C10's top (run E8, `runs/eco12.rst`): routed
+  with no marker, sign-off setup +20.0 ps and hold +3.5 ps, `frozen` and the
+  goals passed (378 cells added, 71 removed, none moved, 1,080 nets routed
+  again), with `equiv` undecided on two command data registers and 24 slew
+  misses on a 258 um leaf net. Both were fixed in the stage (commit
+  `fcbff4b`).
+- With those fixes, on the top of 1.1 as C9 built it (run E9 in a second
+  checkout, `runs/eco12.rst`), the copied cones of the two data registers
+  grew the change to 637 cells and 782 with buffers, over the plan's goal of
+  600, and the ECO's routing was still at 33 markers when this was written.
+- The clean rebuild C11 of commit `fcbff4b` (the build meant for release 1.2)
+  was still running at the end of the session. Its partition's `final.odb`
+  is C9's byte for byte.
+- The partition's fast view of 1.1 gave clock-to-output arcs 16.5 to 22.5 ps
+  later than its earliest path at FF, because `write_timing_model` sets the
+  derates aside and writes the latest path. The views of 1.2 time every
+  clocked arc again, and `make lpm_partition-check-fast-view` fails on 1.1's
+  view and passes on 1.2's (+0.1 ps at worst). The cause is in the tool, so
+  the views script corrects what it writes.
+- Builds repeat: the flow sorted two clock and scan lists by memory address,
+  and now sorts them by name (commit `36433b8`, no change to the design).
+  Two checkouts in different folders then built C9's databases of both
+  levels byte for byte (`runs/rebuild6.rst`). A rebuild is checked against a
+  release by the `database_sha256` column of its manifests.
+
 ## Targets
 
 Figures name their run. P20 and T17 are the partition and top of C9; records
@@ -70,7 +105,9 @@ Closed:
 Open (`signoff/pending` holds each item with its figure and cause):
 - Top IR drop and `M4.W.3` DRC markers, faults of the command: sign-off sets each partition's current at one node (6.26 % and 8.45 %), and the deck sees the SRAMs' M4 pins without their layout (@M4W3@ markers, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass. The release bars allow nothing open, so the top's release run fails on these two.
 - The command engine's per-partition event counts (review row R16) were tried and withdrawn: in C6 their logic crowded the spine's west mouth and the top's global route overflowed (`runs/rebuild4.rst`).
-- The partition's fast view gives clock-to-output arcs about 16 ps above its own minimum path at FF. The top's hold margin covers it: every flat hold path into or out of a partition meets in C9, by at least 24.7 ps at FF.
+- The partition's fast view of 1.1 gives clock-to-output arcs 16.5 to 22.5 ps above its own earliest path at FF (C10). The top of 1.1 keeps that view, and its hold margin covers it: every flat hold path into or out of a partition meets in C9, by at least 24.7 ps at FF. The views of release 1.2 are corrected.
+- Release 1.2 is open: its ECO'd top has no sign-off yet on the stage as committed (run E9 exceeded the plan's 600 added cells with 782 and was still routing at 33 markers), the clean rebuild C11 did not finish in the session, and neither its hand-off, its chain lengths nor its flat timing were made. The equivalence prover left two command data registers undecided against the gates of 1.1 on C10, and copying their cones from the patched netlist is what grew the change; a smaller way to decide them is the next work.
+- The top's VSS hot spot at `clkbuf_3_3_0_clk_regs` (2.13 % by the stand-in in C10, 1.96 % in C9, against the 2.25 % share) comes from a 21.6 um stretch of the spine channel with no VSS stack to M7, where two BUFx12f clock buffers share one rail. A VSS strap segment there read 1.89 % at the top's worst point in a scratch copy. It is not applied, since it changes the grid of 1.1 and the ECO adds no cell to the channel.
 - Four control mutants in the stage logic survive the top's bench (80 % of control against the 70 % bar). Each changes a lane flag that no port of the top reads, so no top-level test can catch them; the partition's bench catches all 20 of its control draw (record B5 in runs/bench.rst, a simulation argument, not a proof).
 - The top's worst setup path, `rst_n` through the register file's command gate, meets by +12.8 ps at sign-off, less than C7's +30.9 ps; it depends on placement.
 
