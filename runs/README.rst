@@ -568,6 +568,26 @@ reached or the figure was not measured.
      - 0
      - 1,885.8
      - `Clean rebuilds C8 and C9 <rebuild5.rst>`_
+   * - C10
+     - both
+     - clean rebuild of release 1.1 (``0a90f27``), whole sign-off and the project's checks
+     - +92.9 partition, +30.3 top (sign-off)
+     - 0.0
+     - +1.5 partition, +19.7 top (sign-off)
+     - 0
+     - 0
+     - 3,021.4 and 1,871.5
+     - `Clean rebuild C10 and build determinism <rebuild6.rst>`_
+   * - E8
+     - axim_lpm
+     - ECO of release 1.2 on C10's top, by hand, GDS and sign-off
+     - +20.0 (sign-off)
+     - 0.0
+     - +3.5 (sign-off)
+     - 0
+     - 0
+     - ``-``
+     - `The functional ECO of release 1.2 <eco12.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and

@@ -67,3 +67,8 @@ change to +19.1 ps after it in the flow's reports
 Its ``ir`` (6.26 % and 8.45 %) and ``drc`` (4,548 ``M4.W.3`` markers) items
 fail for the causes of the top's two ``tool:`` rows. That run's figures were
 recorded in ``runs/signoff.csv`` as the first of the ECO configuration.
+
+``axim_lpm_eco_e8.png`` is that round's top drawn by ``make eco-image``,
+with the change's cells highlighted: the cones and new registers in the west
+strip beside the register file, and the leaf buffers at the event registers
+along the spine.
