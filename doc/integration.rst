@@ -595,7 +595,10 @@ configuration with its C9 figure and cause.
   holds every marker to those pins.
 
 The release bars allow nothing open, so the top's release run fails on these
-two items. The partition's fast view gives clock-to-output arcs about 16 ps
-above its own minimum path at FF (measured on P13). The top's 25 ps hold
+two items. The partition's fast view of 1.1 gives clock-to-output arcs 16.5
+to 22.5 ps above its own earliest path at FF (C10). The top's 25 ps hold
 margin covers it, since every flat hold path into or out of a partition meets
-in C9, by at least 24.7 ps at FF.
+in C9, by at least 24.7 ps at FF. The views of release 1.2 are corrected.
+
+Release 1.2 is not yet signed off, and its hand-off, its scan chain lengths
+and its flat timing are not yet made. The README lists what stands.
