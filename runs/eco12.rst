@@ -72,3 +72,35 @@ recorded in ``runs/signoff.csv`` as the first of the ECO configuration.
 with the change's cells highlighted: the cones and new registers in the west
 strip beside the register file, and the leaf buffers at the event registers
 along the spine.
+
+E9 on the top of 1.1 as C9 built it
+===================================
+
+E9 ran the stage of commit ``fcbff4b`` (``make eco``) in a second checkout
+whose databases of both levels of 1.1 equal C9's (``runs/rebuild6.rst``), at
+8 threads, as the clean rebuild C11 runs it. The top of 1.1 read setup
++1.6 ps in the stage's session with the views of 1.2, where C10's read
++17.6 ps. The two data registers' cones, copied from the patched netlist,
+brought 340 more gates::
+
+  eco: 19 registers to build, 630 gates in their cones
+  eco: 637 cells added, 119 removed, 637 nets created
+  eco: 106 buffers beside registers that feed the change from over 10 um
+  eco: repaired: setup WNS 1.6 ps, TNS 0.0 ps, hold WNS 5.3 ps, 0 setup and 0 hold endpoints failing
+  eco: 782 cells new, resized or moved, 14 nets ending on a pin at a grid line, 2003 nets to route (1221 wires removed)
+  eco: against the start, 228394 cells added, 119 removed, 0 resized, 0 moved, 2003 nets routed again
+
+The router took 33 shorts on M3 in the west strip down to none over its
+later iterations, about 45 minutes in all. Extracted, the top read::
+
+  eco final: setup WNS -150.6 ps, TNS -183.0 ps, hold WNS 9.3 ps, 2 setup and 0 hold endpoints failing
+
+Both misses end at the copied registers: ``u_cmd_engine.phase[6]`` to
+``u_cmd_engine.acc_data[63]`` through 14 cells of the copied cone, most of
+them of size 1, at -150.6 ps, and to ``acc_data[58]`` at -32.4 ps. The
+repair before routing saw those nets without wire, and the stage has no
+timing repair after extraction. The 782 cells are also over the plan's goal
+of 600, and 2,003 nets over its 1,500. Copying those cones settles the
+equivalence but costs more than the change itself, so the next step is to
+keep the two registers' gates of 1.1 and settle their proof otherwise, and to
+add a repair round on the extracted top.
