@@ -71,3 +71,14 @@ and the partition's ``final.odb`` hashed ``5365967f``, the database of C9 in
 the hand-off manifest of 1.1. The top built from it in ``/work/detA`` gave
 ``final.odb`` ``b9e03d14``, also C9's. C9 happened to take the order that the
 names give, and C10, like the rebuild on another host, did not.
+
+Clean rebuild C11
+=================
+
+C11 is ``make signoff`` from a fresh clone of commit ``fcbff4b`` with an
+empty ``build/``, started at 20:19. Its partition's ``final.odb``
+(``5365967f``), its top's ``7_route.odb`` and its top's ``final.odb``
+(``b9e03d14``) equal those of C9 and of the second checkout that ran E9. It
+was stopped at 22:04 as its ECO stage began, because E9 had run the same
+stage on the same start and missed setup after extraction
+(``runs/eco12.rst``). C11 therefore gives no sign-off of release 1.2.

@@ -51,10 +51,11 @@ repeat. It is not released. What stands:
   600. It routed with no marker, but extracted it misses setup by 150.6 ps
   through the copied cone of `acc_data[63]`, which the repair saw without
   wire.
-- The clean rebuild C11 of commit `fcbff4b` (the build meant for release 1.2)
-  was still running at the end of the session. Its partition's `final.odb`
-  and its top's routed `7_route.odb` equal those of C9 and E9's checkout byte
-  for byte, so its ECO stage runs on E9's start.
+- The clean rebuild C11, `make signoff` from a fresh clone of commit
+  `fcbff4b` with an empty `build/`, built both levels of 1.1 with `final.odb`
+  equal to C9's byte for byte (the databases of release 1.1). It was stopped
+  at 22:04 as its ECO stage began, since E9 had already run that stage on the
+  same start and shown its outcome.
 - The partition's fast view of 1.1 gave clock-to-output arcs 16.5 to 22.5 ps
   later than its earliest path at FF, because `write_timing_model` sets the
   derates aside and writes the latest path. The views of 1.2 time every
@@ -109,7 +110,7 @@ Open (`signoff/pending` holds each item with its figure and cause):
 - Top IR drop and `M4.W.3` DRC markers, faults of the command: sign-off sets each partition's current at one node (6.26 % and 8.45 %), and the deck sees the SRAMs' M4 pins without their layout (@M4W3@ markers, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass. The release bars allow nothing open, so the top's release run fails on these two.
 - The command engine's per-partition event counts (review row R16) were tried and withdrawn: in C6 their logic crowded the spine's west mouth and the top's global route overflowed (`runs/rebuild4.rst`).
 - The partition's fast view of 1.1 gives clock-to-output arcs 16.5 to 22.5 ps above its own earliest path at FF (C10). The top of 1.1 keeps that view, and its hold margin covers it: every flat hold path into or out of a partition meets in C9, by at least 24.7 ps at FF. The views of release 1.2 are corrected.
-- Release 1.2 is open: its ECO'd top has no sign-off yet on the stage as committed (run E9 exceeded the plan's 600 added cells with 782 and misses setup by 150.6 ps after extraction), the clean rebuild C11 did not finish in the session, and neither its hand-off, its chain lengths nor its flat timing were made. The equivalence prover left two command data registers undecided against the gates of 1.1 on C10, and copying their cones from the patched netlist is what grew the change; a smaller way to decide them is the next work.
+- Release 1.2 is open: its ECO'd top has no sign-off yet on the stage as committed (run E9 exceeded the plan's 600 added cells with 782 and misses setup by 150.6 ps after extraction), the clean rebuild C11 was stopped at the ECO stage, and neither its hand-off, its chain lengths nor its flat timing were made. The equivalence prover left two command data registers undecided against the gates of 1.1 on C10, and copying their cones from the patched netlist is what grew the change; a smaller way to decide them is the next work.
 - The top's VSS hot spot at `clkbuf_3_3_0_clk_regs` (2.13 % by the stand-in in C10, 1.96 % in C9, against the 2.25 % share) comes from a 21.6 um stretch of the spine channel with no VSS stack to M7, where two BUFx12f clock buffers share one rail. A VSS strap segment there read 1.89 % at the top's worst point in a scratch copy. It is not applied, since it changes the grid of 1.1 and the ECO adds no cell to the channel.
 - Four control mutants in the stage logic survive the top's bench (80 % of control against the 70 % bar). Each changes a lane flag that no port of the top reads, so no top-level test can catch them; the partition's bench catches all 20 of its control draw (record B5 in runs/bench.rst, a simulation argument, not a proof).
 - The top's worst setup path, `rst_n` through the register file's command gate, meets by +12.8 ps at sign-off, less than C7's +30.9 ps; it depends on placement.
