@@ -104,3 +104,27 @@ of 600, and 2,003 nets over its 1,500. Copying those cones settles the
 equivalence but costs more than the change itself, so the next step is to
 keep the two registers' gates of 1.1 and settle their proof otherwise, and to
 add a repair round on the extracted top.
+
+Its sign-off (``signoff run signoff/axim_lpm_eco.toml`` in that checkout)
+read::
+
+  PASS  electrical   13 of 13 items passed, 50 s
+  FAIL  slack        35 of 36 items passed, 51 s
+        fail setup/func/SS: -0.15057 ns (at least 0), u_cmd_engine.phase[6]$_DFF_P_/QN to u_cmd_engine.acc_data[63]$_DFFE_PP_/D; 2 of 4118 endpoints miss, by 0.183 ns in all
+  PASS  equiv        6 of 6 items passed, 78 s
+  PASS  frozen       4 of 4 items passed, 81 s
+  PASS  routing      6 of 6 items passed, 224 s
+  OPEN  ir           0 of 2 items passed, 290 s
+  PASS  lvs          7 of 7 items passed, 307 s
+  OPEN  drc          3 of 4 items passed, 546 s
+  FAIL  goals        5 of 7 items passed, 0 s
+        fail cells_added: 782 (at most 600)
+        fail nets_rerouted: 2412 (at most 1500)
+  FAIL  record       17 of 20 items passed, 0 s
+  SIGNOFF FAIL axim_lpm_eco (not signed off): 26 passed; failed: slack, goals, record; open: ir, drc; not applicable: antenna, rebuilt, faults
+
+The repeaters cleared the slew misses and the copied cones settled the
+equivalence. ``ir`` (6.26 % and 8.45 %) and ``drc`` (4,776 ``M4.W.3``
+markers) are open on their ``tool:`` rows. The record item compares with
+E8's figures, taken on C10's top, and fails on setup, cell area and wire
+length.
