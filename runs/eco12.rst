@@ -128,3 +128,53 @@ equivalence. ``ir`` (6.26 % and 8.45 %) and ``drc`` (4,776 ``M4.W.3``
 markers) are open on their ``tool:`` rows. The record item compares with
 E8's figures, taken on C10's top, and fails on setup, cell area and wire
 length.
+
+The project's checks on E9's top (``make -k -j4 checks-eco`` in that
+checkout) read::
+
+  scan_flush: axim_lpm, 20 chains, 17075 flops, 1963 shift cycles
+  scan_flush: PASS
+  four_state: PASS
+  slvt_share: flat             6605 of 101663 cells SLVT,  6.50 % (limit 28 %) pass
+  channels: pass
+  flat_timing: func  slow  setup worst   -150.6 ps, total     -183.0 ps FAIL
+  flat_timing: func  fast  hold  worst      1.5 ps, total        0.0 ps met
+  flat_timing: shift fast  hold  worst      9.3 ps, total        0.0 ps met
+  port_budgets: u_lane1_east 345 ports timed, untimed unread 100, 0 misses
+  drc_nested: 4776 M4.W.3 markers at the top, 0 off the 5280 M4 supply pins of fakeram_256x64 in 4 copies of lpm_partition; 0 in the block's own run
+  ir_hier: VDD landing worst own drop 11.99 mV (1.90 %, share 2.25 %) pass, clkbuf_3_3_0_clk_regs at (71.1720, 112.0500)
+  ir_hier: VSS landing worst own drop 12.35 mV (1.96 %, share 2.25 %) pass, hold7359 at (439.9650, 31.8600)
+
+Flat ``func`` setup fails on the same two paths as sign-off. The seven new
+flops joined a top chain (17,075 flops against 17,068). The per-context check
+found no miss at any port in any of the four places in either mode.
+
+With ``-j4`` the IR split ran before the stand-in had written its results and
+failed on the missing files. It has no rule that orders it after the
+stand-in, which ``scripts/checks.mk`` now has. Run alone afterwards it read::
+
+  ir_split: VDD partition 0.63 % (share 0.75 %), top 1.90 % (share 2.25 %), together 2.54 % (limit 3.00 %) pass
+  ir_split: VSS partition 0.58 % (share 0.75 %), top 1.96 % (share 2.25 %), together 2.55 % (limit 3.00 %) pass
+
+The top's drop by the stand-in, before and after the change, on the same
+top of 1.1 (C9's, whose checks C9 ran):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - C9, before
+     - E9, after
+   * - VDD
+     - 1.56 %
+     - 1.90 % at ``clkbuf_3_3_0_clk_regs`` in the spine channel
+   * - VSS
+     - 1.96 %
+     - 1.96 %, in the east strip
+
+Both stay within the top's 2.25 % share. The change's leaf buffers and
+repeaters along the spine draw from the channel's rails, where the register
+clock's two BUFx12f buffers already sit on a stretch of 21.6 um with no VSS
+stack to M7 (the cause of C10's VSS hot spot at the same buffer, README). The
+strap segment that would mend it is not applied, since both rails are inside
+the share.

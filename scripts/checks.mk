@@ -75,7 +75,7 @@ IR_BLOCK_CONFIG ?= signoff/lpm_partition.toml
 IR_BUMPS ?= signoff/axim_lpm.bumps.toml
 IR_CHECKS ?= $(CHECK_RESULTS)
 
-check-ir-split:
+check-ir-split: check-ir-hier
 	$(CHECK_ENV) scripts/ir_split $(IR_SIGNOFF) $(IR_CHECKS)/ir_hier
 
 # The top's deck sees the partitions' SRAMs, which have no layout, without their
