@@ -48,9 +48,14 @@ repeat. It is not released. What stands:
 - With those fixes, on the top of 1.1 as C9 built it (run E9 in a second
   checkout, `runs/eco12.rst`), the copied cones of the two data registers
   grew the change to 637 cells and 782 with buffers, over the plan's goal of
-  600. It routed with no marker, but extracted it misses setup by 150.6 ps
-  through the copied cone of `acc_data[63]`, which the repair saw without
-  wire.
+  600. It routed with no marker, and its sign-off passed equivalence,
+  electrical, frozen, routing, LVS, bench and gate-level simulation with only
+  the two tool rows open, but it misses setup by 150.6 ps through the copied
+  cone of `acc_data[63]`, which the repair saw without wire, and fails its
+  goals (782 cells added, 2,412 nets routed again) and its record. Its
+  project checks passed but flat `func` setup, on the same path; the IR
+  stand-in read 1.90 % VDD and 1.96 % VSS at the top (1.56 % and 1.96 % in
+  C9), within the 2.25 % share.
 - The clean rebuild C11, `make signoff` from a fresh clone of commit
   `fcbff4b` with an empty `build/`, built both levels of 1.1 with `final.odb`
   equal to C9's byte for byte (the databases of release 1.1). It was stopped
