@@ -140,10 +140,10 @@ Debian's packages.
 
 ## Use
 
-- `bash .ci/run` is the test command (7 of 7 passed at the release commit of 1.1 from a fresh clone with an empty HOME): lock, design, bench, mutants and coverage at both levels, the partition flow through global placement with its floorplan check, and the early constraint checks.
-- `make partition` and `make top` run the flows at 8 threads; `make signoff` builds both levels from scratch, runs `signoff` on each (the partition's beside the top's flow) and then the project's own checks (`make checks`). C9 took from 04:45 to 07:00, with the partition to GDS in about 40 minutes, the top's global route in about 11, its detailed routing in about 28 and its ECO stage in about 20.
-- `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode (the partition's revision 2, with revision 1 beside it) and the database of both levels, each with a manifest, and `make check-handoff` holds them to the database that sign-off judged.
-- `make checks` runs the project's own checks: scan flush, four-state reset, SLVT share, channels, flat timing, per-context budgets, the IR split, and the two stand-ins for sign-off's top-level DRC and IR drop (`check-drc-nested`, `check-ir-hier`).
+- `bash .ci/run` is the test command: lock, design, bench, mutants and coverage at both levels and of release 1.2's patched RTL and bench (`make eco-sources` first), the partition flow through global placement with its floorplan check, and the early constraint checks. 9 of 9 passed from a fresh clone with an empty HOME at commit `2810fb4`.
+- `make partition` and `make top` run the flows of 1.1 at 8 threads, and `make eco` the ECO stage of 1.2 on the routed top (8 threads). `make signoff` builds both levels of 1.1 from scratch, then the ECO and the partition's views of 1.2 with their check (`make lpm_partition-check-fast-view`), runs `signoff` on the partition (beside the top's flow) and on the ECO'd top (`signoff/axim_lpm_eco.toml`), and then the project's checks on the ECO'd top (`make checks-eco`). `make signoff-1.1` keeps the sequence of 1.1, which C9 ran from 04:45 to 07:00.
+- `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode (the partition's revision 2, with revision 1 beside it) and the database of both levels, each with a manifest, and `make check-handoff` holds them to the database that sign-off judged. They take the ECO'd top and the partition's views of 1.2; `make handoff-1.1` and `make check-handoff-1.1` take those of 1.1.
+- `make checks` runs the project's own checks on the top of 1.1, and `make checks-eco` on the ECO'd top into `build/checks_eco`: scan flush, four-state reset, SLVT share, channels, flat timing, per-context budgets, the IR split, and the two stand-ins for sign-off's top-level DRC and IR drop (`check-drc-nested`, `check-ir-hier`).
 - `make axim_lpm-bumps` compares the committed IR feed points in `signoff/axim_lpm.bumps.toml` with the top's grid.
 - `make cases` regenerates the case sets from the reference model; `make model` runs the Murphi models.
 - `build/` holds every result and is made from scratch by `make`; a stage runs again when the content of its inputs changes.
