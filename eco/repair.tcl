@@ -47,6 +47,55 @@ foreach inst $held {
 # take one and keep its place and its wires.
 repair_timing -setup -setup_margin 20 -sequence vt_swap -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2 -verbose
+
+# partition outputs at their budgets
+# The per-context check holds the top to each output's minimum delay in both
+# modes, which asks more than the view's own arc (E12 missed by 1.1 ps at
+# u_lane1_west mnt_rsp_rd_data[3] in shift, with 27 ps of hold slack in the
+# top). A second hold repair sees every output of the four copies at the
+# earliest time that its budget allows, and the arcs go back after.
+set budget_earliest {}
+foreach file $::env(BUDGET_ARCS) {
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] port edge time
+    if {![dict exists $budget_earliest $port $edge] || $time < [dict get $budget_earliest $port $edge]} {
+      dict set budget_earliest $port $edge $time
+    }
+  }
+  close $channel
+}
+set copies [get_cells -filter "ref_name == lpm_partition" *]
+if {![llength $copies] || ![dict size $budget_earliest]} {
+  puts "eco: no partition copies or no budget arcs"
+  exit 1
+}
+
+# The top's early derate applies to an assigned arc too, so the arcs are
+# scaled by the derate that one of them is seen to get.
+proc assign_budget_arcs {scale} {
+  global budget_earliest copies
+  dict for {port edges} $budget_earliest {
+    dict for {edge time} $edges {
+      foreach copy $copies {
+        sta::set_assigned_delay -cell -min -corner fast -$edge -from [get_pins [get_full_name $copy]/clk] \
+          -to [get_pins [get_full_name $copy]/$port] [expr {$time / $scale}]
+      }
+    }
+  }
+}
+assign_budget_arcs 1.0
+set probe_copy [get_full_name [lindex $copies 0]]
+set probe_port [lindex [dict keys $budget_earliest] 0]
+set probe_edge [lindex [dict keys [dict get $budget_earliest $probe_port]] 0]
+set scale [expr {([get_property [get_pins $probe_copy/$probe_port] arrival_min_$probe_edge]
+  - [get_property [get_pins $probe_copy/clk] arrival_min_rise]) / [dict get $budget_earliest $probe_port $probe_edge]}]
+puts [format "eco: partition outputs at their budgets, arcs scaled by %.3f" $scale]
+assign_budget_arcs $scale
+timing_summary "budgets before"
+repair_timing -hold -hold_margin 2 -setup_margin 0 -max_buffer_percent 2 -verbose
+timing_summary "budgets after"
+sta::remove_delay_slew_annotations
 legalize_changed
 check_placement -verbose
 global_connect

@@ -51,10 +51,18 @@ eco-functional: eco-synth-db axim_lpm-final lpm_partition-views-1.2
 # a timing repair of the change on its extracted parasitics, routed again
 eco-repair: eco-functional
 	$(STAGE) $(ECO_BUILD)/stamps/repair $(ECO_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(ECO_VIEWS) eco/extract.tcl \
-	  eco/repair.tcl eco/common.tcl $(TOP_COMMON) constraints/axim_lpm/func.sdc -- \
-	  bash -c "env ECO_DB=$(ECO_BUILD)/eco.odb ECO_SPEF=$(ECO_BUILD)/eco.spef $(ECO_ENV) \
+	  eco/repair.tcl eco/common.tcl eco/budget_arcs.tcl $(TOP_COMMON) constraints/axim_lpm/func.sdc \
+	  $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef constraints/lpm_partition/func.sdc \
+	  constraints/lpm_partition/shift.sdc -- \
+	  bash -c "for mode in func shift; do \
+	      env PARTITION_DB=$(PARTITION_BUILD)/final.odb PARTITION_SPEF=$(PARTITION_BUILD)/final.spef MODE=\$$mode \
+	        BUDGET_ARCS=$(ECO_BUILD)/budget_arcs.\$$mode.tsv \
+	        $(call ECO_OPENROAD,2_0_budget_arcs_\$$mode) eco/budget_arcs.tcl || exit 1; \
+	    done && \
+	    env ECO_DB=$(ECO_BUILD)/eco.odb ECO_SPEF=$(ECO_BUILD)/eco.spef $(ECO_ENV) \
 	      $(call ECO_OPENROAD,2_1_extract) eco/extract.tcl && \
 	    env START_DB=$(TOP_BUILD)/final.odb ECO_BUILD=$(ECO_BUILD) $(ECO_ENV) \
+	      BUDGET_ARCS='$(ECO_BUILD)/budget_arcs.func.tsv $(ECO_BUILD)/budget_arcs.shift.tsv' \
 	      $(call ECO_OPENROAD,2_2_repair) eco/repair.tcl"
 
 eco-final: eco-repair
