@@ -1170,8 +1170,20 @@ setup with 20 ps of margin, first by sizing and threshold swaps of the
 change's cells alone, then by threshold swaps of any cell on a failing path.
 A swap keeps the cell's outline and pins, since the flavors of a cell differ
 only in the threshold layer, so a cell of 1.1 keeps its place and its wires.
-The round then repairs hold, legalizes and routes again in the same way. The
-final session extracts the parasitics and writes the database and DEF, from
+The round then repairs hold, legalizes and routes again in the same way.
+
+Between the hold repair and the routing, a second hold repair holds the top
+to the partition's output budgets. The per-context check asks more of the top
+than its own hold check does, because a budget's minimum output delay lets the
+output change earlier than the view's arc. ``eco/budget_arcs.tcl`` times the
+partition alone at FF in each mode and writes, for every output, the earliest
+time after the clock pin that its minimum delay allows, counted from the
+register that the per-context check takes as the copy's reference. The repair
+session gives each output arc of the four copies the earlier of the two
+modes' times, scaled by the early derate that the top applies to it, repairs
+hold with 2 ps of margin and then removes the arcs again.
+
+The final session extracts the parasitics and writes the database and DEF, from
 which the GDS is streamed as for 1.1.
 
 The ECO stage reads the partition's corrected timing views of release 1.2

@@ -638,6 +638,16 @@ reached or the figure was not measured.
      - 0
      - 1,940.5
      - `The functional ECO of release 1.2 <eco12.rst>`_
+   * - E13
+     - axim_lpm
+     - repair round of ``19628a7`` (partition outputs at their budgets) on E12's functional round, GDS, sign-off and the project's checks
+     - +9.0 (sign-off)
+     - 0.0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 1,940.9
+     - `The functional ECO of release 1.2 <eco12.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and

@@ -336,12 +336,9 @@ checkout), and -64.1 ps and -58.9 ps on E12: its outside time fell by 4 to
 into ``u_mnt_master.rd_data_q[3]`` on ``clknet_leaf_25_clk_regs``, keeps the
 cells and clock leaf of 1.1. Its capture clock comes 3.2 ps later at FF on
 E12 than on the top of 1.1 (350.0 against 346.8 ps, ``report_checks -path_delay
-min`` on both routed tops with their own parasitics): the net from
-``clkbuf_3_3_0_clk_regs`` to ``clkbuf_leaf_25_clk_regs`` was routed again and
-adds 2.4 ps, the trunk the rest. The data arrival is unchanged (380.1 ps).
-The stage reroutes clock nets that cross a new cell on M2 or below like any
-other net, so the next step is to keep the register clock's tree out of that
-rule, or to repair the port's hold in the top.
+min`` on both routed tops with their own parasitics): the leaf buffer
+``clkbuf_leaf_25_clk_regs`` takes 2.4 ps more, the trunk the rest. The data
+arrival is unchanged (380.1 ps). The cause is read under E13 below.
 
 The top's drop by the stand-in, before and after the change:
 
@@ -364,3 +361,74 @@ The top's drop by the stand-in, before and after the change:
 ``axim_lpm_eco_e12.png`` is E12's top drawn by ``make eco-image``, with the
 change's cells highlighted in the west strip and the leaf buffers along the
 spine.
+
+E13: partition outputs held to their budgets
+============================================
+
+E12's miss was read again on its databases. The net that feeds clock leaf 25,
+``clknet_3_3_0_clk_regs``, keeps in E12's ``eco.odb`` exactly the wire points
+that it has in the top of 1.1, so the stage did not route it again. Its
+extracted capacitance rose from 30.5 fF to 33.0 fF (SPEF of 1.1's top
+against ``eco.spef``), the load that its driver sees from 76.5 to 79.2 fF,
+because the change's new wires run beside it in the west strip. The top's own
+hold check on the path keeps 27.0 ps of slack at FF (30.1 ps on 1.1), while
+the port's budget asks for more: its minimum output delay of -63 ps lets
+``mnt_rsp_rd_data[3]`` change 203.9 ps after the partition's clock pin in
+``shift``, and the fast view's arc, the partition's earliest path, is
+232.2 ps. Keeping clock nets out of the reroute rule would not have helped,
+and every top path already met its hold check.
+
+The repair round now runs a second hold repair with the partition's outputs
+at their budgets (commit ``19628a7``, specification section Functional ECO
+of release 1.2). ``eco/budget_arcs.tcl`` times the partition alone at FF in
+each mode and writes each output's earliest time, counted from the register
+that the per-context check takes as the reference (``pending_data[34]`` at
+137.5 ps in ``func``, ``address_valid`` at 132.9 ps in ``shift``, where the
+constraints' own reference is another register). The repair gives every
+output arc of the four copies the earlier of the two times, scaled by the
+top's early derate of 0.95, and repairs hold with 2 ps of margin. Its log on
+E13::
+
+  eco: partition outputs at their budgets, arcs scaled by 0.950
+  eco: budgets before: setup WNS 21.5 ps, TNS 0.0 ps, hold WNS -1.3 ps, 0 setup and 1 hold endpoints failing
+  [INFO RSZ-0032] Inserted 5 hold buffers.
+  eco: budgets after: setup WNS 21.5 ps, TNS 0.0 ps, hold WNS 2.2 ps, 0 setup and 0 hold endpoints failing
+  eco: against the start, 6 cells added, 0 removed, 63 resized, 0 moved, 59 nets routed again
+  eco final: setup WNS 17.5 ps, TNS 0.0 ps, hold WNS 7.6 ps, 0 setup and 0 hold endpoints failing
+
+The -1.3 ps at ``u_mnt_master.rd_data_q[3]`` is the check's -1.1 ps read in
+the top alone. E13 is the repair round of commit ``19628a7`` run in the
+second checkout on E12's functional round, whose inputs did not change
+(repair round 05:25 to 05:51, its routing from 524 markers). Its sign-off
+(``signoff run signoff/axim_lpm_eco.toml`` without ``--record``, 05:56 to
+06:09)::
+
+  PASS  frozen       4 of 4 items passed, 72 s
+  PASS  equiv        6 of 6 items passed, 66 s
+  OPEN  ir           0 of 2 items passed, 351 s
+  OPEN  drc          3 of 4 items passed, 752 s
+  OPEN  goals        6 of 7 items passed, 0 s
+        fail nets_rerouted: 1863 (at most 1500)
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF OPEN axim_lpm_eco (not signed off): 28 passed; open: ir, drc, goals; not applicable: antenna, rebuilt, faults
+
+Setup is +9.0 ps at SS and hold +7.5 ps at FF; 567 cells added, 114
+removed, 8 resized, 0 moved, 1,863 nets rerouted. The goal row stays open
+(1,863 against 1,500). The project's checks on E13's top all passed::
+
+  slvt_share: flat             6639 of 101453 cells SLVT,  6.54 % (limit 28 %) pass
+  flat_timing: func  slow  setup worst     10.6 ps, total        0.0 ps met
+  flat_timing: func  fast  hold  worst      1.5 ps, total        0.0 ps met
+  flat_timing: shift fast  hold  worst      7.5 ps, total        0.0 ps met
+  port_budgets: shift fast pass
+  drc_nested: 4776 M4.W.3 markers at the top, 0 off the 5280 M4 supply pins of fakeram_256x64 in 4 copies of lpm_partition; 0 in the block's own run
+  ir_split: VDD partition 0.63 % (share 0.75 %), top 1.61 % (share 2.25 %), together 2.24 % (limit 3.00 %) pass
+  ir_split: VSS partition 0.58 % (share 0.75 %), top 1.96 % (share 2.25 %), together 2.55 % (limit 3.00 %) pass
+
+Scan flush, four-state reset and channels passed as well, and every port of
+the four copies lands within revision 2 in both modes. The closest at FF are
+``lane_out_nexthop[17]`` of ``u_lane1_east`` in ``func`` (-42.2 ps against
+-44 ps) and ``mnt_rsp_rd_data[5]`` of ``u_lane0_west`` in ``shift`` (-60.0
+ps against -63 ps). ``mnt_rsp_rd_data[3]`` of ``u_lane1_west`` no longer
+appears among the closest. Only the repair round was run, so the ECO's
+functional round, which the release run redoes, is E12's.

@@ -62,13 +62,17 @@ What stands:
   timing at SS and FF in both modes (func setup +8.3 ps, hold +1.5 ps inside
   the partitions), the DRC stand-in and the IR stand-in and split (top 1.61 %
   VDD and 1.96 % VSS, together 2.24 % and 2.55 %). The per-context check
-  finds one miss: `mnt_rsp_rd_data[3]` of `u_lane1_west` at FF in mode
-  `shift`, -64.1 ps outside against its -63.0 ps minimum (-57.8 ps on the
-  top of 1.1). The port's outside time fell by 4 to 6.4 ps in every copy and
-  both modes, while its path (one OR4 of 1.1 into
-  `u_mnt_master.rd_data_q[3]` on clock leaf 25) keeps the cells and leaf of
-  1.1. Its capture clock comes 3.2 ps later than on 1.1, since the stage
-  routed the register clock's net to leaf 25 again (+2.4 ps). Its figures are recorded in `runs/signoff.csv`.
+  found one miss, `mnt_rsp_rd_data[3]` of `u_lane1_west` at FF in mode
+  `shift`, -64.1 ps outside against its -63.0 ps minimum, on a path with
+  27 ps of hold slack in the top: the budget asks for more than the view's
+  arc, and the new wires beside the register clock trunk took 3.2 ps of it.
+  Its figures are recorded in `runs/signoff.csv`.
+- E13 (commit `19628a7`) adds to the repair round a second hold repair that
+  sees every partition output at the earliest time its budget allows. On
+  E12's functional round it inserted 5 hold buffers, and its top signs off as
+  E12's did (setup +9.0 ps, hold +7.5 ps, 567 cells added, 1,863 nets
+  rerouted, the goal row open) with every project check passing, the
+  per-context check in all four places and both modes among them.
 - The clean rebuilds C11 (commit `fcbff4b`) and C12 (commit `bf79306`),
   `make signoff` from fresh clones with an empty `build/`, built both levels
   of 1.1 with `final.odb` equal to C9's byte for byte (the databases of
@@ -129,7 +133,7 @@ Open (`signoff/pending` holds each item with its figure and cause):
 - Top IR drop and `M4.W.3` DRC markers, faults of the command: sign-off sets each partition's current at one node (6.26 % and 8.45 %), and the deck sees the SRAMs' M4 pins without their layout (4,745 markers, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass. The release bars allow nothing open, so the top's release run fails on these two.
 - The command engine's per-partition event counts (review row R16) were tried and withdrawn: in C6 their logic crowded the spine's west mouth and the top's global route overflowed (`runs/rebuild4.rst`).
 - The partition's fast view of 1.1 gives clock-to-output arcs 16.5 to 22.5 ps above its own earliest path at FF (C10). The top of 1.1 keeps that view, and its hold margin covers it: every flat hold path into or out of a partition meets in C9, by at least 24.7 ps at FF. The views of release 1.2 are corrected.
-- Release 1.2 is open: its ECO'd top has no clean rebuild yet, so neither its hand-off, the release run nor the tag was made. The trial E12 ends with one goal missed (`nets_rerouted`, 1,826 against 1,500, a pending row with its cause) besides the two tool rows, and one per-context miss of 1.1 ps at `mnt_rsp_rd_data[3]` of `u_lane1_west`. The clean rebuilds C11 and C12 were stopped at their ECO stage, each on a stage that its trial had shown to fail.
+- Release 1.2 is open: its ECO'd top has no clean rebuild yet, so neither its hand-off, the release run nor the tag was made. The trial E13 ends with one goal missed (`nets_rerouted`, 1,863 against 1,500, a pending row with its cause) besides the two tool rows, and every project check passing. The clean rebuilds C11 and C12 were stopped at their ECO stage, each on a stage that its trial had shown to fail.
 - The top's VSS hot spot at `clkbuf_3_3_0_clk_regs` (2.13 % by the stand-in in C10, 1.96 % in C9, against the 2.25 % share) comes from a 21.6 um stretch of the spine channel with no VSS stack to M7, where two BUFx12f clock buffers share one rail. A VSS strap segment there read 1.89 % at the top's worst point in a scratch copy. It is not applied, since it changes the grid of 1.1 and the ECO'd top E12 stays within the share (1.61 % VDD, 1.96 % VSS by the stand-in).
 - Four control mutants in the stage logic survive the top's bench (80 % of control against the 70 % bar). Each changes a lane flag that no port of the top reads, so no top-level test can catch them; the partition's bench catches all 20 of its control draw (record B5 in runs/bench.rst, a simulation argument, not a proof).
 - The top's worst setup path, `rst_n` through the register file's command gate, meets by +12.8 ps at sign-off, less than C7's +30.9 ps; it depends on placement.
