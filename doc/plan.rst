@@ -1161,9 +1161,11 @@ capacitance of twice its bounding box, which is what the change's nets took
 when routed through the west strip on run E10. Slew and capacitance are then
 repaired, setup is repaired by sizing the change's cells alone, with every
 cell of 1.1 held at its size, and hold with 5 ps of margin. The nets that
-changed, those crossing a new cell on M2 or below and those that end on a pin
-at a line of the routing grid are routed again with the rest of the routing
-kept (``eco/common.tcl``).
+changed, those crossing a new cell on M1 or V1, those crossing on M2 a new cell
+that has M2 shapes of its own, and those that end on a pin at a line of the
+routing grid are routed again with the rest of the routing kept
+(``eco/common.tcl``). An M2 wire over a cell with pins on M1 alone is left as
+it is, as the router leaves it over any placed cell.
 
 A second round (``make eco-repair``) extracts the routed change and repairs
 setup with 20 ps of margin, first by sizing and threshold swaps of the

@@ -104,14 +104,32 @@ proc route_changes {stage} {
       }
     }
   }
-  # Wires that cross a new or moved cell on M2 and below would cover its
-  # pins, so those nets are routed again too.
+  # Wires on M1 or V1 that cross a new or moved cell would short its pins,
+  # so those nets are routed again too. An M2 wire does so only over a cell
+  # with M2 shapes of its own (flops, clock gates and a few wide gates), and
+  # over any other it stays, as it would over a placed cell before routing.
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
   set rows {}
   foreach inst $moved {
+    set master [$inst getMaster]
+    set m2_shapes 0
+    foreach shape [$master getObstructions] {
+      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M2"} {
+        set m2_shapes 1
+      }
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] eq "M2"} {
+            set m2_shapes 1
+          }
+        }
+      }
+    }
     set box [$inst getBBox]
     for {set row [expr {[$box yMin] / $height}]} {$row * $height < [$box yMax]} {incr row} {
-      dict lappend rows $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      dict lappend rows $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $m2_shapes]
     }
   }
   set paths [odb::dbWirePathItr]
@@ -140,7 +158,10 @@ proc route_changes {stage} {
             continue
           }
           foreach area [dict get $rows $row] {
-            lassign $area x0 y0 x1 y1
+            lassign $area x0 y0 x1 y1 m2_shapes
+            if {$layer eq "M2" && !$m2_shapes} {
+              continue
+            }
             if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
               set covers 1
               break
