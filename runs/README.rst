@@ -648,6 +648,26 @@ reached or the figure was not measured.
      - 0
      - 1,940.9
      - `The functional ECO of release 1.2 <eco12.rst>`_
+   * - C13
+     - both
+     - clean rebuild of ``8309214`` (1.1 levels built at ``8bde8fe``), ECO, sign-off of both levels and the project's checks; ECO'd top equal to E13
+     - +9.0 (sign-off)
+     - 0.0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 1,940.9
+     - `The functional ECO of release 1.2 <eco12.rst>`_
+   * - E14
+     - axim_lpm
+     - ECO of ``80ddd57`` (M2 wires kept over cells without M2 shapes) on C9's top, GDS, sign-off and the project's checks
+     - +9.2 (sign-off)
+     - 0.0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 1,941.0
+     - `The functional ECO of release 1.2 <eco12.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and

@@ -431,4 +431,50 @@ the four copies lands within revision 2 in both modes. The closest at FF are
 -44 ps) and ``mnt_rsp_rd_data[5]`` of ``u_lane0_west`` in ``shift`` (-60.0
 ps against -63 ps). ``mnt_rsp_rd_data[3]`` of ``u_lane1_west`` no longer
 appears among the closest. Only the repair round was run, so the ECO's
-functional round, which the release run redoes, is E12's.
+functional round is E12's.
+
+C13: clean rebuild of ``8309214``
+=================================
+
+C13 was started from a fresh clone of ``8bde8fe`` with an empty ``build/``:
+``make partition top`` built both levels of 1.1 (05:05 to 06:45), with
+``final.odb`` equal to C9's byte for byte (``5365967f`` and ``b9e03d14``).
+The checkout was then moved to ``8309214``, which changes ``eco/`` and
+documents only, and ``make signoff`` ran (06:54 to 08:54), keeping the 1.1
+stages by their inputs' content. The partition signed off (SIGNOFF PASS, 29
+checks). The ECO's functional round retraced E12's routing marker for marker
+(3,961, 674, 463 and on to 0), and the ECO'd ``final.odb`` equals E13's byte
+for byte (``54500cb1``). Its sign-off read as E13's, SIGNOFF OPEN on ``ir``,
+``drc`` and ``goals`` (``nets_rerouted`` 1,863), and every check of ``make
+checks-eco`` passed. C13 is therefore not the release: the goal row was the
+only open item that is not a fault of the command, and E14 met it.
+
+E14: M2 wires kept over cells with no M2 shapes
+===============================================
+
+Of the 928 wires of 1.1 that E12's functional round removed, 814 belonged to
+nets with a shape on M1, V1 or M2 over a new cell, counted on C9's top with
+E12's placement of the change. ASAP7 cells have their pins on M1, and only
+78 masters (flops, clock gates and a few wide gates) have M2 shapes. An M2
+wire over any other cell shorts nothing, as the router leaves such wires over
+placed cells in every routed block, and only 182 of those nets have a shape
+on M1 or V1, or on M2 over a cell with M2 shapes. The rule now routes only
+those again (commit ``80ddd57``). E14 ran ``make eco`` with it in the second
+checkout on C9's top (07:11 to 08:41)::
+
+  eco: 561 cells new, resized or moved, 15 nets ending on a pin at a grid line, 929 nets to route (368 wires removed)
+  eco: against the start, 561 cells added, 114 removed, 0 resized, 0 moved, 929 nets routed again
+  eco: extracted: setup WNS -24.7 ps, TNS -24.7 ps, hold WNS 0.5 ps, 1 setup and 0 hold endpoints failing
+  eco: budgets before: setup WNS 21.8 ps, TNS 0.0 ps, hold WNS -1.4 ps, 0 setup and 1 hold endpoints failing
+  eco: budgets after: setup WNS 21.8 ps, TNS 0.0 ps, hold WNS 2.3 ps, 0 setup and 0 hold endpoints failing
+  eco: against the start, 6 cells added, 0 removed, 71 resized, 0 moved, 68 nets routed again
+  eco final: setup WNS 14.7 ps, TNS 0.0 ps, hold WNS 7.1 ps, 0 setup and 0 hold endpoints failing
+
+The first routing started from 2,793 markers (3,961 in E12) and ended with
+none, the second from 1,052. Sign-off (``signoff run
+signoff/axim_lpm_eco.toml`` in that checkout, 08:57 to 09:09) counted 1,388
+nets rerouted, which meets the plan's 1,500, with 567 cells added, 114
+removed, 10 resized and 0 moved, setup +9.2 ps at SS and hold +7.2 ps at FF,
+and every other check as in E13. The goal's pending row then had nothing
+failing under it, which sign-off reports as a failure of its own ("remove
+the row"), so the row was taken out (commit ``558df7f``).

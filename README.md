@@ -67,6 +67,7 @@ What stands:
   27 ps of hold slack in the top: the budget asks for more than the view's
   arc, and the new wires beside the register clock trunk took 3.2 ps of it.
   Its figures are recorded in `runs/signoff.csv`.
+- C13, the clean rebuild of commit `8309214`, reproduced E13's ECO'd top byte for byte. E14 (commit `80ddd57`) keeps the M2 wires of 1.1 over new cells that have no M2 shapes and reroutes 1,388 nets, meeting the goal of 1,500; its sign-off leaves only the two tool rows open (`runs/eco12.rst`).
 - E13 (commit `19628a7`) adds to the repair round a second hold repair that
   sees every partition output at the earliest time its budget allows. On
   E12's functional round it inserted 5 hold buffers, and its top signs off as
@@ -133,7 +134,7 @@ Open (`signoff/pending` holds each item with its figure and cause):
 - Top IR drop and `M4.W.3` DRC markers, faults of the command: sign-off sets each partition's current at one node (6.26 % and 8.45 %), and the deck sees the SRAMs' M4 pins without their layout (4,745 markers, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass. The release bars allow nothing open, so the top's release run fails on these two.
 - The command engine's per-partition event counts (review row R16) were tried and withdrawn: in C6 their logic crowded the spine's west mouth and the top's global route overflowed (`runs/rebuild4.rst`).
 - The partition's fast view of 1.1 gives clock-to-output arcs 16.5 to 22.5 ps above its own earliest path at FF (C10). The top of 1.1 keeps that view, and its hold margin covers it: every flat hold path into or out of a partition meets in C9, by at least 24.7 ps at FF. The views of release 1.2 are corrected.
-- Release 1.2 is open: its ECO'd top has no clean rebuild yet, so neither its hand-off, the release run nor the tag was made. The trial E13 ends with one goal missed (`nets_rerouted`, 1,863 against 1,500, a pending row with its cause) besides the two tool rows, and every project check passing. The clean rebuilds C11 and C12 were stopped at their ECO stage, each on a stage that its trial had shown to fail.
+- Release 1.2 is open: the clean rebuild C13 of commit `8309214` ran to its end (the partition SIGNOFF PASS, the ECO'd top SIGNOFF OPEN on the two tool rows and the goal `nets_rerouted`, 1,863 against 1,500, with every project check passing). The trial E14 of commit `80ddd57` meets that goal (1,388) and leaves only the two tool rows open, so the goal's row is gone from `signoff/pending`. The release run of that stage, its hand-off and the tag are not yet made.
 - The top's VSS hot spot at `clkbuf_3_3_0_clk_regs` (2.13 % by the stand-in in C10, 1.96 % in C9, against the 2.25 % share) comes from a 21.6 um stretch of the spine channel with no VSS stack to M7, where two BUFx12f clock buffers share one rail. A VSS strap segment there read 1.89 % at the top's worst point in a scratch copy. It is not applied, since it changes the grid of 1.1 and the ECO'd top E12 stays within the share (1.61 % VDD, 1.96 % VSS by the stand-in).
 - Four control mutants in the stage logic survive the top's bench (80 % of control against the 70 % bar). Each changes a lane flag that no port of the top reads, so no top-level test can catch them; the partition's bench catches all 20 of its control draw (record B5 in runs/bench.rst, a simulation argument, not a proof).
 - The top's worst setup path, `rst_n` through the register file's command gate, meets by +12.8 ps at sign-off, less than C7's +30.9 ps; it depends on placement.
