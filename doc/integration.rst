@@ -680,14 +680,10 @@ to 22.5 ps above its own earliest path at FF (C10). The top's 25 ps hold
 margin covers it, since every flat hold path into or out of a partition meets
 in C9, by at least 24.7 ps at FF. The views of release 1.2 are corrected.
 
-Release 1.2 is not yet released. Its trial E12, the ECO stage on the top of
-1.1 as C9 built it, signs off with setup +7.5 ps and hold +7.5 ps, equivalence
-with the patched netlist and every frozen keep, but misses the plan's goal of
-1,500 rerouted nets (1,826) and leaves the two tool rows open. Its seven new
+Release 1.2 (tag ``v1.2``) hands off the ECO'd top of the clean rebuild C14
+and the partition's views of 1.2. The ECO'd top signs off with setup +9.2 ps
+and hold +7.2 ps, equivalence with the patched netlist and every frozen keep,
+and leaves the same two tool items open as the top of 1.1. Its seven new
 flops join top chain 17, which then holds 505 flops, and every other chain
-keeps its length. On E12, flat timing meets at SS and FF in both modes, and
-one partition port misses its revision 2 budget by 1.1 ps
-(``mnt_rsp_rd_data[3]`` of ``u_lane1_west``, hold side at FF in mode
-``shift``). The hand-off of
-1.2 is made from the clean rebuild, which has not yet run to its end. The
-README lists what stands.
+keeps its length. Flat timing meets at SS and FF in both modes, and every
+partition port lands within revision 2 in each of the four places.

@@ -33,11 +33,31 @@ those of 1.1. Besides the register, 1.2 brings:
 Status of 1.2
 -------------
 
-Release 1.2 is not yet tagged. The trial E12 of the ECO stage at commit
-``ffb450f``, on the top of 1.1 equal to C9's, passes every check of its sign-off
-but the goal ``nets_rerouted`` (1,826 against 1,500, a pending row) and the
-two tool rows, with setup +7.5 ps and hold +7.5 ps (``runs/eco12.rst``). Its
-clean rebuild, hand-off and release run are still to come.
+Release 1.2 is tag ``v1.2``. Its layout and figures come
+from the clean rebuild C14 (*The functional ECO of release 1.2*, in
+``runs/``). A fresh clone with an empty ``build/`` built both levels of 1.1 at
+commit ``8bde8fe``, equal to C9's byte for byte, ran the rebuild C13 of
+commit ``8309214``, and then ran ``make signoff`` at commit ``80ddd57``,
+which rebuilt the ECO from its functional round on and kept every other
+stage by its inputs' content. Before its sign-off step the checkout moved to
+``558df7f``, which only takes the met goal's row out of ``signoff/pending``.
+``make handoff``, ``make check-handoff``, ``signoff run --record`` and
+``signoff run --release`` of the ECO'd top followed. The release commit differs from ``558df7f`` in the run records,
+the hand-off manifests, the picture and the documents.
+
+The partition, the database of 1.1, passes sign-off again. The ECO'd top ends
+SIGNOFF OPEN (setup +9.2 ps at SS, hold +7.2 ps at FF) with the two items of
+1.1's top open, both faults of the command: its IR drop (6.26 % and 8.45 %,
+with each partition's current at one node) and its ``M4.W.3`` markers (4,776,
+all on the SRAMs' M4 supply pins). The project's stand-ins pass (1.61 % and
+1.96 % at the top, 2.24 % and 2.55 % with the partition's, against 3 %; no
+marker off those pins), and the release bars fail on those two items. The
+change adds 567 cells, removes 114, resizes 10, moves none and reroutes 1,388
+nets, within its plan's goals of 600, 150, 0 and 1,500. Equivalence with the
+patched netlist covers all 1,647 registers. Flat timing meets at SS and FF
+in both modes, every partition port lands within revision 2 in each of the
+four places, scan flush passes through every chain and four-state reset
+passes.
 
 Release 1.1
 ===========

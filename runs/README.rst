@@ -668,6 +668,16 @@ reached or the figure was not measured.
      - 0
      - 1,941.0
      - `The functional ECO of release 1.2 <eco12.rst>`_
+   * - C14
+     - both
+     - release run of 1.2: ``make signoff`` at ``80ddd57``/``558df7f`` in C13's checkout, ECO'd top equal to E14, hand-off
+     - +9.2 (sign-off)
+     - 0.0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 1,941.0
+     - `The functional ECO of release 1.2 <eco12.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and
@@ -681,3 +691,9 @@ repair.
 are copies of the manifests that ``flow/handoff/manifest`` wrote in C9's
 hand-off: each hand-off file with its size, SHA-256, the database it
 was made from and its run. ``make check-handoff`` passed on both levels.
+
+``handoff/1.2/`` holds the manifests that C14's hand-off of release 1.2 wrote,
+for the ECO'd top and the partition with its views of 1.2. ``make
+check-handoff`` passed on both levels. The partition's ``database_sha256``
+equals 1.1's, while the SHA-256 of its GDS differs from the one in 1.1's
+manifest. The cause of that difference was not read.

@@ -478,3 +478,73 @@ removed, 10 resized and 0 moved, setup +9.2 ps at SS and hold +7.2 ps at FF,
 and every other check as in E13. The goal's pending row then had nothing
 failing under it, which sign-off reports as a failure of its own ("remove
 the row"), so the row was taken out (commit ``558df7f``).
+
+C14: release run of 1.2
+=======================
+
+C14 ran in the checkout of C13, whose 1.1 stages were built from a fresh
+clone with an empty ``build/``. ``make signoff`` at commit ``80ddd57``
+(08:58 to 10:46) kept every stage of 1.1 and the ECO's sources and synthesis
+by their content, and rebuilt the ECO from its functional round on. At 09:10,
+before its sign-off step, the checkout moved to ``558df7f``, which only takes
+the met goal's row out of ``signoff/pending``. The partition's sign-off ran
+again beside the ECO. The ECO's routing retraced E14's marker for marker,
+and its ``final.odb`` equals E14's byte for byte (``d36db729``)::
+
+  SIGNOFF PASS lpm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  OPEN  ir           0 of 2 items passed, 227 s
+  OPEN  drc          3 of 4 items passed, 469 s
+  SIGNOFF OPEN axim_lpm_eco (not signed off): 29 passed; open: ir, drc; not applicable: antenna, rebuilt, faults
+
+Only the two tool rows stay open. The ECO's figures are 567 cells added, 114
+removed, 10 resized, 0 moved and 1,388 nets rerouted, setup +9.2 ps at SS
+(``rst_n`` to ``u_axil_regs.cmd_word[16]``) and hold +7.2 ps at FF, 4,776
+``M4.W.3`` markers, and 15,273 cells in the top. Every check of ``make
+checks-eco`` passed::
+
+  scan_flush: axim_lpm, 20 chains, 17075 flops, 1963 shift cycles
+  scan_flush: chain 17 length 505, inverting
+  four_state: PASS
+  slvt_share: flat             6644 of 101453 cells SLVT,  6.55 % (limit 28 %) pass
+  channels: west spine channel 9.888 um (limit 10 um)
+  flat_timing: func  slow  setup worst      8.4 ps, total        0.0 ps met
+  port_budgets: shift fast pass
+  drc_nested: 4776 M4.W.3 markers at the top, 0 off the 5280 M4 supply pins of fakeram_256x64 in 4 copies of lpm_partition; 0 in the block's own run
+  ir_split: VDD partition 0.63 % (share 0.75 %), top 1.61 % (share 2.25 %), together 2.24 % (limit 3.00 %) pass
+  ir_split: VSS partition 0.58 % (share 0.75 %), top 1.96 % (share 2.25 %), together 2.55 % (limit 3.00 %) pass
+
+``make lpm_partition-check-fast-view`` failed on 1.1's view (224 ports more
+than 2 ps late, up to +22.5 ps) and passed on 1.2's, as it must.
+
+.. list-table:: The top before and after the change
+   :header-rows: 1
+
+   * - Figure
+     - Top of 1.1 (C9, T17)
+     - ECO'd top (C14)
+   * - Setup, sign-off
+     - +12.8 ps
+     - +9.2 ps
+   * - Hold, sign-off
+     - +18.2 ps
+     - +7.2 ps
+   * - Flat setup, ``func`` at SS
+     - +11.0 ps
+     - +8.4 ps
+   * - Flat hold, ``func`` at FF
+     - +1.5 ps
+     - +1.5 ps
+   * - IR drop by the stand-in, VDD and VSS
+     - 1.56 % and 1.96 %
+     - 1.61 % and 1.96 %
+   * - ``M4.W.3`` markers
+     - 4,745
+     - 4,776
+   * - Cells in the top
+     - 14,820
+     - 15,273
+
+``axim_lpm_eco.png`` is C14's top drawn by ``make eco-image``, with the
+change's cells in the west strip. ``make handoff`` and ``make
+check-handoff`` then passed on both levels (12 files of the ECO'd top, 14 of
+the partition), and their manifests are in ``handoff/1.2/``.

@@ -29,92 +29,76 @@ partition layout in all four places, and every partition port lands within
 budget revision 2 in each of the four places. Release 1.0 (commit
 `259514e`, C5) is described in `doc/release.rst` as well.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 adds the ERROR_SOURCE register (0x030) as a functional ECO on the
-routed top of 1.1 (`eco/`, specification section Functional ECO of release
-1.2), reads the partition through corrected timing views, and makes builds
-repeat. It is not released: its clean rebuild and hand-off are not yet made.
-What stands:
+Release 1.2 (tag `v1.2`) adds the ERROR_SOURCE register
+(0x030) as a functional ECO on the routed top of 1.1 (`eco/`, specification
+section Functional ECO of release 1.2), reads the partition through
+corrected timing views, and makes builds repeat. Its layout and figures come
+from the clean rebuild C14. A fresh clone with an empty `build/` built both
+levels of 1.1 at commit `8bde8fe` (equal to C9's byte for byte), ran the
+rebuild C13 of commit `8309214`, and then ran `make signoff` again at
+commit `80ddd57`, which rebuilt the ECO from its functional round on and kept
+every other stage by its inputs' content. Before its sign-off step the
+checkout moved to `558df7f`, which only takes the met goal's row out of
+`signoff/pending`. `make handoff`, `make check-handoff`, `signoff run --record` and `signoff run
+--release` of the ECO'd top followed (`runs/eco12.rst`). The partition ends SIGNOFF PASS. The ECO'd top ends
+SIGNOFF OPEN on its two tool rows alone, the same IR drop and `M4.W.3` items
+as the top of 1.1, with the project's stand-ins passing, so it is not signed
+off, and the release bars fail on those two items. What 1.2 brings:
 
-- The RTL and bench patches pass design, bench (10 runs), coverage (99.75 %
-  and 99.09 %) and mutants (30 of 30, 16 of 20 control) under the ECO's
-  sign-off configuration, and CI (9 of 9 passed at commits `ffb450f` and `145f040`, 10 min).
+- ERROR_SOURCE, with the patched RTL and bench passing design, bench (10
+  runs), coverage (99.75 % and 99.09 %) and mutants (30 of 30, 16 of 20
+  control) under the ECO's sign-off configuration, `signoff/axim_lpm_eco.toml`.
 - The ECO stage copies the cones of new and changed registers from the
   synthesis of the patched RTL, cut at nets that the routed top already
   computes (proved by exhaustive simulation), places them beside the register
-  file with every cell of 1.1 locked, repairs, routes incrementally, and then
-  repairs setup again on the extracted top and routes once more. Its trials,
-  E8 to E12, are in `runs/eco12.rst`. Each fixed the cause that the one before
-  showed: the prover's two undecided parity registers (E8), a far leaf's slew
-  (E8), the copied cones' size (E9, 782 cells), their wire (E10, -135.9 ps),
-  and a phase decode of 1.1 loaded by 35 new pins (E11, -53.6 ps).
-- E12, the stage of commit `ffb450f` run on the top of 1.1 as C9 built it (a
-  second checkout, `runs/eco12.rst`), adds 562 cells, removes 114, moves
-  none and reroutes 1,826 nets. Its sign-off (`signoff/axim_lpm_eco.toml`)
-  passes 27 checks, equivalence with the patched netlist, `frozen`, LVS,
-  routing, electrical, bench and gate-level simulation among them, with
-  setup +7.5 ps at SS and hold +7.5 ps at FF. It fails one goal,
-  `nets_rerouted` (1,826 against the plan's 1,500, the best of three stages
-  that missed it), now a pending row, and leaves `ir` and `drc` open on their
-  `tool:` rows. Its project checks pass scan flush (17,075 flops, chain 17
-  now 505), four-state reset, SLVT share (6.54 % flat), channels, flat
-  timing at SS and FF in both modes (func setup +8.3 ps, hold +1.5 ps inside
-  the partitions), the DRC stand-in and the IR stand-in and split (top 1.61 %
-  VDD and 1.96 % VSS, together 2.24 % and 2.55 %). The per-context check
-  found one miss, `mnt_rsp_rd_data[3]` of `u_lane1_west` at FF in mode
-  `shift`, -64.1 ps outside against its -63.0 ps minimum, on a path with
-  27 ps of hold slack in the top: the budget asks for more than the view's
-  arc, and the new wires beside the register clock trunk took 3.2 ps of it.
-  Its figures are recorded in `runs/signoff.csv`.
-- C13, the clean rebuild of commit `8309214`, reproduced E13's ECO'd top byte for byte. E14 (commit `80ddd57`) keeps the M2 wires of 1.1 over new cells that have no M2 shapes and reroutes 1,388 nets, meeting the goal of 1,500; its sign-off leaves only the two tool rows open (`runs/eco12.rst`).
-- E13 (commit `19628a7`) adds to the repair round a second hold repair that
-  sees every partition output at the earliest time its budget allows. On
-  E12's functional round it inserted 5 hold buffers, and its top signs off as
-  E12's did (setup +9.0 ps, hold +7.5 ps, 567 cells added, 1,863 nets
-  rerouted, the goal row open) with every project check passing, the
-  per-context check in all four places and both modes among them.
-- The clean rebuilds C11 (commit `fcbff4b`) and C12 (commit `bf79306`),
-  `make signoff` from fresh clones with an empty `build/`, built both levels
-  of 1.1 with `final.odb` equal to C9's byte for byte (the databases of
-  release 1.1). Both were stopped in their ECO stage, whose outcome a trial
-  on the same start had already shown.
-- The partition's fast view of 1.1 gave clock-to-output arcs 16.5 to 22.5 ps
-  later than its earliest path at FF, because `write_timing_model` sets the
-  derates aside and writes the latest path. The views of 1.2 time every
-  clocked arc again, and `make lpm_partition-check-fast-view` fails on 1.1's
-  view and passes on 1.2's (+0.1 ps at worst). The cause is in the tool, so
-  the views script corrects what it writes.
-- Builds repeat: the flow sorted two clock and scan lists by memory address,
+  file with every cell of 1.1 locked, stitches the seven new flops into top
+  chain 17 (now 505 flops), routes incrementally, and repairs again on the
+  extracted top, with a hold repair that holds every partition output to its
+  budget. C14 adds 567 cells, removes 114, resizes 10, moves none and
+  reroutes 1,388 nets, within every goal of its plan. Equivalence with the
+  patched netlist covers all 1,647 registers, and every `frozen` keep
+  (ports, pins, pin order, outline) holds.
+- Partition timing views whose clocked arcs are timed with the derates. The
+  fast view of 1.1 gave arcs 16.5 to 22.5 ps later than the partition's
+  earliest path at FF, because `write_timing_model` sets the derates aside.
+  `make lpm_partition-check-fast-view` fails on 1.1's view and passes on
+  1.2's (+0.1 ps at worst). The cause is in the tool, so the view script
+  corrects what it writes.
+- Builds repeat. The flow sorted two clock and scan lists by memory address
   and now sorts them by name (commit `36433b8`, no change to the design).
-  Two checkouts in different folders, and the clean rebuilds C11 and C12,
-  built C9's databases of both levels byte for byte (`runs/rebuild6.rst`). A
-  rebuild is checked against a release by the `database_sha256` column of
-  its manifests.
+  C11, C12, C13 and C14 built C9's databases of 1.1 byte for byte, and C13
+  built E13's ECO'd top byte for byte. A rebuild is checked against a release
+  by the `database_sha256` column of its manifests (`runs/handoff/`, 1.2's in
+  `runs/handoff/1.2/`).
+
+![ECO'd top of C14, the change's cells in the west strip](runs/axim_lpm_eco.png)
 
 ## Targets
 
-Figures name their run. P20 and T17 are the partition and top of C9; records
-are in `runs/` (`runs/rebuild5.rst` for C8 and C9).
+Figures name their run. P20 and T17 are the partition and top of C9, C14 the
+release run of 1.2 at commit `558df7f`; records are in `runs/`
+(`runs/rebuild5.rst` for C8 and C9, `runs/eco12.rst` for C14).
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Clock, partition | 888.9 ps at SS and FF with 5 % OCV, extracted | sign-off setup +88.2 ps, hold +1.5 ps, port skew 21.8 ps against 44.4 ps, on revision 2 as corrected from C5 | P20 |
-| Clock, top | the same | sign-off setup +12.8 ps, hold +18.2 ps at FF, in both modes; clock slew 24.2 ps at most against 60 ps, port skew 21.2 ps | T17 |
-| Clock, flat | the same, across the hierarchy, one partition layout in four places | `func`: setup +11.0 ps at SS and +191.0 ps at FF, hold +19.8 ps at SS and +1.5 ps at FF (inside the partitions; into and out of each copy at least 24.7 ps); `shift`: hold +32.5 ps at SS and +10.0 ps at FF | P20 + T17 |
-| Key-to-result latency | at most 6S+9 = 45 cycles (S = 6) | 41 cycles, fixed | C9 bench |
-| Throughput | 1.9375 lookups a cycle | 1.9375, with 12 moves completed and 17,546 results checked, none wrong, in the `workload` run | C9 bench |
-| Partition outline | 2:1, long edge on the spine, die at most 20,600 um2 | die 202.50 x 101.25 um (20,503 um2), core 200.34 x 100.17 um | P20 |
-| Partition utilization | 54 % at first placement | 54.93 % | P8 (the same floorplan in P20) |
-| Top outline | die at most 97,000 um2 | 96,149 um2 | T17 |
-| Top channels | at most 10 um | 9.89 um spine, 7.88 um west-east | T17 |
-| Port budgets in place | revision 2 at every partition port in all four places | every port in all four copies, in both modes, setup at SS and hold at FF; closest: `scan_en` of the east copies 456.0 ps outside against 496 ps, `lane_out_*` of the east copies -42.2 ps against its -44 ps minimum | P20 + T17 |
-| Routing layers | partition M1-M6; top M1-M7, power M8-M9 | met at both levels, with no router violation | P20, T17 |
-| SLVT share | at most 28 % of cells | 6.93 % partition, 3.61 % top, 6.44 % flat | P20, T17 |
-| Static IR drop | 3 %: 0.75 % partition, 2.25 % top | partition 0.63 % VDD, 0.58 % VSS; top by the stand-in 1.56 % VDD, 1.96 % VSS, so 2.19 % and 2.55 % together. Sign-off reads 6.26 % and 8.45 % at the top, with each partition's current at one node | P20, T17 |
-| Size | about 98,000 cells, 41 SRAMs (plan) | 21,545 a partition and 14,820 own cells in the top after routing, 101,000 in all, 49 SRAMs | P20, T17 |
-| Mutants | 85 % of 30, 70 % of 20 | top 100 % of all and 80 % of control; partition 100 % and 100 % | P20, T17 |
-| Coverage | 90 % of lines and branches | top 99.7 % and 99.1 %, partition 100 % and 100 % | P20, T17 |
+| Target | Required | Release 1.1 | Run | Release 1.2 | Run |
+|---|---|---|---|---|---|
+| Clock, partition | 888.9 ps at SS and FF with 5 % OCV, extracted | sign-off setup +88.2 ps, hold +1.5 ps, port skew 21.8 ps against 44.4 ps, on revision 2 as corrected from C5 | P20 | the same database, sign-off setup +88.2 ps, hold +1.5 ps, port skew 21.8 ps | C14 |
+| Clock, top | the same | sign-off setup +12.8 ps, hold +18.2 ps at FF, in both modes; clock slew 24.2 ps at most against 60 ps, port skew 21.2 ps | T17 | sign-off setup +9.2 ps, hold +7.2 ps at FF, in both modes; clock slew 24.2 ps, port skew 21.0 ps | C14 |
+| Clock, flat | the same, across the hierarchy, one partition layout in four places | `func`: setup +11.0 ps at SS and +191.0 ps at FF, hold +19.8 ps at SS and +1.5 ps at FF (inside the partitions; into and out of each copy at least 24.7 ps); `shift`: hold +32.5 ps at SS and +10.0 ps at FF | P20 + T17 | `func`: setup +8.4 ps at SS and +184.8 ps at FF, hold +19.8 ps at SS and +1.5 ps at FF (inside the partitions; into and out of each copy at least 25.0 ps); `shift`: hold +28.5 ps at SS and +7.2 ps at FF | C14 |
+| Key-to-result latency | at most 6S+9 = 45 cycles (S = 6) | 41 cycles, fixed | C9 bench | 41 cycles, fixed | C14 bench |
+| Throughput | 1.9375 lookups a cycle | 1.9375, with 12 moves completed and 17,546 results checked, none wrong, in the `workload` run | C9 bench | 1.9375 | C14 bench |
+| Partition outline | 2:1, long edge on the spine, die at most 20,600 um2 | die 202.50 x 101.25 um (20,503 um2), core 200.34 x 100.17 um | P20 | the same database | C14 |
+| Partition utilization | 54 % at first placement | 54.93 % | P8 (the same floorplan in P20) | the same database | C14 |
+| Top outline | die at most 97,000 um2 | 96,149 um2 | T17 | 96,149 um2 (kept by `frozen`) | C14 |
+| Top channels | at most 10 um | 9.89 um spine, 7.88 um west-east | T17 | 9.89 um spine, 7.88 um west-east | C14 |
+| Port budgets in place | revision 2 at every partition port in all four places | every port in all four copies, in both modes, setup at SS and hold at FF; closest: `scan_en` of the east copies 456.0 ps outside against 496 ps, `lane_out_*` of the east copies -42.2 ps against its -44 ps minimum | P20 + T17 | every port in all four copies, in both modes; closest at FF: `lane_out_nexthop[17]` of `u_lane1_east` -42.0 ps against -44 ps (`func`), `mnt_rsp_rd_data[5]` of `u_lane0_west` -60.0 ps against -63 ps (`shift`) | C14 |
+| Routing layers | partition M1-M6; top M1-M7, power M8-M9 | met at both levels, with no router violation | P20, T17 | met, with no router violation | C14 |
+| SLVT share | at most 28 % of cells | 6.93 % partition, 3.61 % top, 6.44 % flat | P20, T17 | 6.93 % partition, 4.40 % top, 6.55 % flat | C14 |
+| Static IR drop | 3 %: 0.75 % partition, 2.25 % top | partition 0.63 % VDD, 0.58 % VSS; top by the stand-in 1.56 % VDD, 1.96 % VSS, so 2.19 % and 2.55 % together. Sign-off reads 6.26 % and 8.45 % at the top, with each partition's current at one node | P20, T17 | top by the stand-in 1.61 % VDD, 1.96 % VSS, so 2.24 % and 2.55 % together; sign-off reads 6.26 % and 8.45 % | C14 |
+| Size | about 98,000 cells, 41 SRAMs (plan) | 21,545 a partition and 14,820 own cells in the top after routing, 101,000 in all, 49 SRAMs | P20, T17 | 15,273 own cells in the top (567 added, 114 removed by the ECO) | C14 |
+| Mutants | 85 % of 30, 70 % of 20 | top 100 % of all and 80 % of control; partition 100 % and 100 % | P20, T17 | top 100 % of all and 80 % of control (patched RTL) | C14 |
+| Coverage | 90 % of lines and branches | top 99.7 % and 99.1 %, partition 100 % and 100 % | P20, T17 | top 99.75 % and 99.09 % (patched RTL) | C14 |
 
 ## Closed and open
 
@@ -129,15 +113,15 @@ Closed:
 - Flat timing met at SS and FF in both modes with one partition layout in all four places, and every partition port within revision 2 in each place (C9). The top's ECO repairs by flat timing, in the top only, the hold of paths across a partition's edge, the outputs below their hold minimum and the inputs over their setup budget (runs E6, E7).
 - IR drop by the project's stand-in at the top (1.56 % VDD, 1.96 % VSS) and the split over both levels (2.19 % and 2.55 % against 3 %), on one build (C9).
 - Hand-off views of both levels with their manifests (`runs/handoff/`, from C9), made from the databases that sign-off judged; the top's Liberty states the whole clock latency to its registers.
+- Release 1.2 (C14): the ERROR_SOURCE register as a functional ECO on the routed top of 1.1, SIGNOFF OPEN on the two tool rows alone, every goal of the ECO met, every project check passing, hand-off of the ECO'd top with its manifests (`runs/handoff/1.2/`), partition views corrected at FF, and builds that repeat byte for byte.
 
 Open (`signoff/pending` holds each item with its figure and cause):
-- Top IR drop and `M4.W.3` DRC markers, faults of the command: sign-off sets each partition's current at one node (6.26 % and 8.45 %), and the deck sees the SRAMs' M4 pins without their layout (4,745 markers, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass. The release bars allow nothing open, so the top's release run fails on these two.
+- Top IR drop and `M4.W.3` DRC markers, faults of the command, at both tops (1.1 and the ECO'd top of 1.2): sign-off sets each partition's current at one node (6.26 % and 8.45 %), and the deck sees the SRAMs' M4 pins without their layout (4,745 markers at 1.1's top and 4,776 at 1.2's, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass. The release bars allow nothing open, so the top's release run fails on these two.
 - The command engine's per-partition event counts (review row R16) were tried and withdrawn: in C6 their logic crowded the spine's west mouth and the top's global route overflowed (`runs/rebuild4.rst`).
 - The partition's fast view of 1.1 gives clock-to-output arcs 16.5 to 22.5 ps above its own earliest path at FF (C10). The top of 1.1 keeps that view, and its hold margin covers it: every flat hold path into or out of a partition meets in C9, by at least 24.7 ps at FF. The views of release 1.2 are corrected.
-- Release 1.2 is open: the clean rebuild C13 of commit `8309214` ran to its end (the partition SIGNOFF PASS, the ECO'd top SIGNOFF OPEN on the two tool rows and the goal `nets_rerouted`, 1,863 against 1,500, with every project check passing). The trial E14 of commit `80ddd57` meets that goal (1,388) and leaves only the two tool rows open, so the goal's row is gone from `signoff/pending`. The release run of that stage, its hand-off and the tag are not yet made.
-- The top's VSS hot spot at `clkbuf_3_3_0_clk_regs` (2.13 % by the stand-in in C10, 1.96 % in C9, against the 2.25 % share) comes from a 21.6 um stretch of the spine channel with no VSS stack to M7, where two BUFx12f clock buffers share one rail. A VSS strap segment there read 1.89 % at the top's worst point in a scratch copy. It is not applied, since it changes the grid of 1.1 and the ECO'd top E12 stays within the share (1.61 % VDD, 1.96 % VSS by the stand-in).
+- The top's VSS hot spot at `clkbuf_3_3_0_clk_regs` (2.13 % by the stand-in in C10, 1.96 % in C9, against the 2.25 % share) comes from a 21.6 um stretch of the spine channel with no VSS stack to M7, where two BUFx12f clock buffers share one rail. A VSS strap segment there read 1.89 % at the top's worst point in a scratch copy. It is not applied, since it changes the grid of 1.1 and the ECO'd top of 1.2 stays within the share (1.61 % VDD, 1.96 % VSS by the stand-in, C14).
 - Four control mutants in the stage logic survive the top's bench (80 % of control against the 70 % bar). Each changes a lane flag that no port of the top reads, so no top-level test can catch them; the partition's bench catches all 20 of its control draw (record B5 in runs/bench.rst, a simulation argument, not a proof).
-- The top's worst setup path, `rst_n` through the register file's command gate, meets by +12.8 ps at sign-off, less than C7's +30.9 ps; it depends on placement.
+- The top's worst setup path, `rst_n` through the register file's command gate, meets by +12.8 ps at sign-off in 1.1 and +9.2 ps in 1.2 (to `u_axil_regs.cmd_word[16]`), less than C7's +30.9 ps; it depends on placement.
 
 ## RTL freeze
 
@@ -159,7 +143,7 @@ Debian's packages.
 
 ## Use
 
-- `bash .ci/run` is the test command: lock, design, bench, mutants and coverage at both levels and of release 1.2's patched RTL and bench (`make eco-sources` first), the partition flow through global placement with its floorplan check, and the early constraint checks. 9 of 9 passed from a fresh clone with an empty HOME at commits `ffb450f` and `145f040`, in 10 minutes (the later commits change documents only).
+- `bash .ci/run` is the test command: lock, design, bench, mutants and coverage at both levels and of release 1.2's patched RTL and bench (`make eco-sources` first), the partition flow through global placement with its floorplan check, and the early constraint checks. 9 of 9 passed from fresh clones with an empty HOME at commits `8309214` (14 min) and `5af705d` (10 min); the later commits change records and documents only.
 - `make partition` and `make top` run the flows of 1.1 at 8 threads, and `make eco` the ECO stage of 1.2 on the routed top, with its repair round on the extracted top (8 threads). `make signoff` builds both levels of 1.1 from scratch, then the ECO and the partition's views of 1.2 with their check (`make lpm_partition-check-fast-view`), runs `signoff` on the partition (beside the top's flow) and on the ECO'd top (`signoff/axim_lpm_eco.toml`), and then the project's checks on the ECO'd top (`make checks-eco`). `make signoff-1.1` keeps the sequence of 1.1, which C9 ran from 04:45 to 07:00.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode (the partition's revision 2, with revision 1 beside it) and the database of both levels, each with a manifest, and `make check-handoff` holds them to the database that sign-off judged. They take the ECO'd top and the partition's views of 1.2; `make handoff-1.1` and `make check-handoff-1.1` take those of 1.1.
 - `make checks` runs the project's own checks on the top of 1.1, and `make checks-eco` on the ECO'd top into `build/checks_eco`: scan flush, four-state reset, SLVT share, channels, flat timing, per-context budgets, the IR split, and the two stand-ins for sign-off's top-level DRC and IR drop (`check-drc-nested`, `check-ir-hier`).
