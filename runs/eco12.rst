@@ -548,3 +548,12 @@ than 2 ps late, up to +22.5 ps) and passed on 1.2's, as it must.
 change's cells in the west strip. ``make handoff`` and ``make
 check-handoff`` then passed on both levels (12 files of the ECO'd top, 14 of
 the partition), and their manifests are in ``handoff/1.2/``.
+
+After the hand-off, ``signoff run --record`` (11:34 to 11:46) wrote C14's
+figures to ``runs/signoff.csv`` and ended SIGNOFF OPEN on ``ir`` and ``drc``.
+``signoff run --release`` (11:46 to 11:52) then read::
+
+  SIGNOFF FAIL axim_lpm_eco (not signed off): 29 passed; failed: ir, drc; not applicable: antenna, rebuilt, faults
+
+The release bars allow nothing open, so the two tool rows fail there, as on
+the top of 1.1. The record item passed against the figures just written.

@@ -22,19 +22,19 @@ axim_lpm_eco,bench_lookups_per_cycle,1.9375
 axim_lpm_eco,bench_stages_per_partition,6
 axim_lpm_eco,bench_window_end_ns,30184.2
 axim_lpm_eco,bench_window_start_ns,22131.7
-axim_lpm_eco,cell_area_um2,1940.51
+axim_lpm_eco,cell_area_um2,1940.96
 axim_lpm_eco,core_area_um2,93317.4
 axim_lpm_eco,die_area_um2,96148.7
 axim_lpm_eco,excepted_endpoints,0
 axim_lpm_eco,exceptions,2
-axim_lpm_eco,hold_slack_ns,0.00747
+axim_lpm_eco,hold_slack_ns,0.007157
 axim_lpm_eco,latency_excess_cycles,-4
 axim_lpm_eco,period_ns,0.8889
-axim_lpm_eco,power_mw,332.492
-axim_lpm_eco,setup_slack_ns,0.007525
+axim_lpm_eco,power_mw,332.491
+axim_lpm_eco,setup_slack_ns,0.009195
 axim_lpm_eco,synth_cells,7174
 axim_lpm_eco,timed_endpoints,8506
-axim_lpm_eco,wire_length_um,185199
+axim_lpm_eco,wire_length_um,185149
 lpm_partition,bench_latency_cycles,41
 lpm_partition,bench_lookups_per_cycle,1.9375
 lpm_partition,bench_stages_per_partition,6
