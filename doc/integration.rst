@@ -656,6 +656,13 @@ with figures within the record's 2 % of the period on slack. The thread
 count must be the flow's (8 for the partition, the top and the ECO), since
 the tools' results depend on it.
 
+The GDS of a rebuild does not repeat byte for byte, because the writer stamps
+the time of writing into the library header (BGNLIB) and into every structure
+header (BGNSTR). Every other record is equal. The GDS is therefore checked by
+layout, for example with KLayout's ``strmcmp``, which ignores those dates and
+exits 0 on the partition GDS of C14 and C15 (written from one database
+an hour apart), and 1 against a build of another database.
+
 Open items
 ==========
 

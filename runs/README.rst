@@ -696,4 +696,8 @@ was made from and its run. ``make check-handoff`` passed on both levels.
 for the ECO'd top and the partition with its views of 1.2. ``make
 check-handoff`` passed on both levels. The partition's ``database_sha256``
 equals 1.1's, while the SHA-256 of its GDS differs from the one in 1.1's
-manifest. The cause of that difference was not read.
+manifest. The two files differ only in the time stamps of the library
+header (BGNLIB) and of the 127 structure headers (BGNSTR), which the GDS
+writer sets at writing. This was read record by record on the partition GDS
+of C12, C14 and C15, which come from one ``final.odb``, and KLayout's
+``strmcmp`` finds their layouts equal.
