@@ -557,3 +557,17 @@ figures to ``runs/signoff.csv`` and ended SIGNOFF OPEN on ``ir`` and ``drc``.
 
 The release bars allow nothing open, so the two tool rows fail there, as on
 the top of 1.1. The record item passed against the figures just written.
+
+C15: release run stopped by a machine shutdown
+==============================================
+
+C15 ran ``make signoff`` from a fresh clone of ``4afe77e`` (the design of tag
+``v1.2``; the commit adds one README line) with an empty ``build/``, from
+12:25. Both levels of 1.1 came out equal to C9's byte for byte: the
+partition's ``final.odb`` ``5365967f`` and the top's ``b9e03d14`` (13:48).
+The partition's sign-off read as C14's (SIGNOFF PASS, 29 passed, setup
++88.2 ps, hold +1.5 ps), and its GDS and C14's differ only in their time
+stamps (``strmcmp`` exit 0). The ECO stage started at 13:49 and was in
+detailed routing when the machine was shut down at about 14:35, which
+stopped the run and took its ``build/`` with it. C15 has no ECO'd top and
+no figures of it, and is not a release run.
