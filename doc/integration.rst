@@ -661,7 +661,12 @@ the time of writing into the library header (BGNLIB) and into every structure
 header (BGNSTR). Every other record is equal. The GDS is therefore checked by
 layout, for example with KLayout's ``strmcmp``, which ignores those dates and
 exits 0 on the partition GDS of C14 and C15 (written from one database
-an hour apart), and 1 against a build of another database.
+an hour apart), and 1 against a build of another database. The SPEF that
+``make handoff`` writes carry the time of writing in their ``*DATE`` line
+as well. C16, a ``make signoff`` of release 1.2 on a new machine, gave
+``final.odb`` files equal to the release's at both levels and in the ECO'd
+top, and a hand-off whose manifests equal 1.2's but for the SHA-256 of the
+GDS and SPEF of each level.
 
 Open items
 ==========
@@ -688,7 +693,8 @@ margin covers it, since every flat hold path into or out of a partition meets
 in C9, by at least 24.7 ps at FF. The views of release 1.2 are corrected.
 
 Release 1.2 (tag ``v1.2``) hands off the ECO'd top of the clean rebuild C14
-and the partition's views of 1.2. The ECO'd top signs off with setup +9.2 ps
+and the partition's views of 1.2; the unbroken run C16 built the same
+databases byte for byte. The ECO'd top signs off with setup +9.2 ps
 and hold +7.2 ps, equivalence with the patched netlist and every frozen keep,
 and leaves the same two tool items open as the top of 1.1. Its seven new
 flops join top chain 17, which then holds 505 flops, and every other chain

@@ -45,6 +45,15 @@ stage by its inputs' content. Before its sign-off step the checkout moved to
 ``signoff run --release`` of the ECO'd top followed. The release commit differs from ``558df7f`` in the run records,
 the hand-off manifests, the picture and the documents.
 
+The unbroken run C16 then ran ``make signoff`` in one command from a fresh
+clone of ``6283ed9``, which holds the tag's design, flow and configuration
+(the commits after the tag change only documents and run records), with an
+empty ``build/`` on a new machine, in 3 h 30 min. Both levels of 1.1 and the
+ECO'd top came out equal to C9's and C14's databases byte for byte, with
+C14's sign-off lines and project checks, and ``make handoff`` and ``make
+check-handoff`` passed. An earlier attempt, C15, was stopped by a machine
+shutdown during the ECO's routing.
+
 The partition, the database of 1.1, passes sign-off again. The ECO'd top ends
 SIGNOFF OPEN (setup +9.2 ps at SS, hold +7.2 ps at FF) with the two items of
 1.1's top open, both faults of the command: its IR drop (6.26 % and 8.45 %,

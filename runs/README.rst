@@ -678,6 +678,26 @@ reached or the figure was not measured.
      - 0
      - 1,941.0
      - `The functional ECO of release 1.2 <eco12.rst>`_
+   * - C15
+     - both
+     - ``make signoff`` from a fresh clone of ``4afe77e``, stopped by a machine shutdown in the ECO's routing; both levels of 1.1 equal to C9, partition SIGNOFF PASS
+     - as C9
+     - ``-``
+     - as C9
+     - 0
+     - 0
+     - ``-``
+     - `The functional ECO of release 1.2 <eco12.rst>`_
+   * - C16
+     - both
+     - unbroken release run of 1.2: ``make signoff`` from a fresh clone of ``6283ed9`` (design of tag ``v1.2``) on a new machine, every database equal to C9's and C14's, hand-off
+     - +9.2 (sign-off)
+     - 0.0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 1,941.0
+     - `The functional ECO of release 1.2 <eco12.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and
@@ -700,4 +720,7 @@ manifest. The two files differ only in the time stamps of the library
 header (BGNLIB) and of the 127 structure headers (BGNSTR), which the GDS
 writer sets at writing. This was read record by record on the partition GDS
 of C12, C14 and C15, which come from one ``final.odb``, and KLayout's
-``strmcmp`` finds their layouts equal.
+``strmcmp`` finds their layouts equal. C16's hand-off, from the same databases on a new
+machine, equals these manifests in every row but the GDS and the three SPEF
+of each level, which differ in SHA-256 and not in size; the SPEF carry the
+time of writing in their ``*DATE`` line.

@@ -571,3 +571,63 @@ stamps (``strmcmp`` exit 0). The ECO stage started at 13:49 and was in
 detailed routing when the machine was shut down at about 14:35, which
 stopped the run and took its ``build/`` with it. C15 has no ECO'd top and
 no figures of it, and is not a release run.
+
+C16: unbroken release run of 1.2
+================================
+
+C16 ran ``make signoff`` from a fresh clone of ``6283ed9`` with an empty
+``build/``, on a new machine (after C15's was shut down, nothing of the earlier builds remained on it),
+from 14:47 to 18:17 (3 h 30 min, in one command). ``6283ed9`` holds the
+design, flow and configuration of tag ``v1.2`` (``3e000ed``); the two commits
+between them change only the README, ``runs/`` and ``doc/``. The run built
+both levels of 1.1, then the ECO, the partition's views of 1.2 and their
+check, the sign-off of both levels and the project's checks on the ECO'd
+top. Every database came out equal to the release's byte for byte: the
+partition's ``final.odb`` ``5365967f`` (15:20) and the top's ``b9e03d14``
+(16:24), as C9's, and the ECO'd top's ``d36db729`` (17:50), as E14's and
+C14's. The ECO's lines were C14's, line for line::
+
+  eco: 561 cells new, resized or moved, 15 nets ending on a pin at a grid line, 929 nets to route (368 wires removed)
+  eco: against the start, 561 cells added, 114 removed, 0 resized, 0 moved, 929 nets routed again
+  eco: extracted: setup WNS -24.7 ps, TNS -24.7 ps, hold WNS 0.5 ps, 1 setup and 0 hold endpoints failing
+  eco: budgets before: setup WNS 21.8 ps, TNS 0.0 ps, hold WNS -1.4 ps, 0 setup and 1 hold endpoints failing
+  eco: budgets after: setup WNS 21.8 ps, TNS 0.0 ps, hold WNS 2.3 ps, 0 setup and 0 hold endpoints failing
+  eco: against the start, 6 cells added, 0 removed, 71 resized, 0 moved, 68 nets routed again
+  eco final: setup WNS 14.7 ps, TNS 0.0 ps, hold WNS 7.1 ps, 0 setup and 0 hold endpoints failing
+
+The sign-off lines::
+
+  SIGNOFF PASS lpm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  OPEN  ir           0 of 2 items passed, 314 s
+  OPEN  drc          3 of 4 items passed, 668 s
+  SIGNOFF OPEN axim_lpm_eco (not signed off): 29 passed; open: ir, drc; not applicable: antenna, rebuilt, faults
+
+The partition's figures are P20's (setup +88.2 ps, hold +1.5 ps). The ECO'd
+top's are C14's: 567 cells added, 114 removed, 10 resized, 0 moved, 1,388
+nets rerouted, setup +9.2 ps at SS and hold +7.2 ps at FF, IR drop 6.26 %
+and 8.45 %, 4,776 ``M4.W.3`` markers. ``make lpm_partition-check-fast-view``
+failed on 1.1's view (224 ports, up to +22.5 ps) and passed on 1.2's (+0.1 ps
+at worst). Every check of ``make checks-eco`` passed with C14's figures::
+
+  scan_flush: axim_lpm, 20 chains, 17075 flops, 1963 shift cycles
+  scan_flush: chain 17 length 505, inverting
+  four_state: PASS
+  slvt_share: flat             6644 of 101453 cells SLVT,  6.55 % (limit 28 %) pass
+  channels: west spine channel 9.888 um (limit 10 um)
+  flat_timing: func  slow  setup worst      8.4 ps, total        0.0 ps met
+  flat_timing: func  fast  hold  worst      1.5 ps, total        0.0 ps met
+  flat_timing: shift fast  hold  worst      7.2 ps, total        0.0 ps met
+  port_budgets: shift fast pass
+  drc_nested: 4776 M4.W.3 markers at the top, 0 off the 5280 M4 supply pins of fakeram_256x64 in 4 copies of lpm_partition; 0 in the block's own run
+  ir_split: VDD partition 0.63 % (share 0.75 %), top 1.61 % (share 2.25 %), together 2.24 % (limit 3.00 %) pass
+  ir_split: VSS partition 0.58 % (share 0.75 %), top 1.96 % (share 2.25 %), together 2.55 % (limit 3.00 %) pass
+
+``make handoff`` and ``make check-handoff`` then passed in C16's checkout
+(18:19 to 18:21; 12 files of the ECO'd top and 14 of the partition). Their
+manifests equal those in ``handoff/1.2/`` in every row but six: the GDS and
+the three SPEF of each level, whose sizes are equal and whose SHA-256
+differ. Those files carry the time of writing (the GDS in its BGNLIB and
+BGNSTR records, the SPEF in its ``*DATE`` line). C14's files are not on this
+machine, so the rest of those six files was not compared byte for byte;
+every ``database_sha256`` is equal. ``signoff run --record`` and ``--release``
+were not run on C16, since they would read the same database as C14's.

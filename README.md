@@ -35,14 +35,21 @@ Release 1.2 (tag `v1.2`) adds the ERROR_SOURCE register
 (0x030) as a functional ECO on the routed top of 1.1 (`eco/`, specification
 section Functional ECO of release 1.2), reads the partition through
 corrected timing views, and makes builds repeat. Its layout and figures come
-from the clean rebuild C14. A fresh clone with an empty `build/` built both
+from the clean rebuild C14, and the unbroken run C16 repeated them byte for
+byte. For C14, a fresh clone with an empty `build/` built both
 levels of 1.1 at commit `8bde8fe` (equal to C9's byte for byte), ran the
 rebuild C13 of commit `8309214`, and then ran `make signoff` again at
 commit `80ddd57`, which rebuilt the ECO from its functional round on and kept
 every other stage by its inputs' content. Before its sign-off step the
 checkout moved to `558df7f`, which only takes the met goal's row out of
 `signoff/pending`. `make handoff`, `make check-handoff`, `signoff run --record` and `signoff run
---release` of the ECO'd top followed (`runs/eco12.rst`). The partition ends SIGNOFF PASS. The ECO'd top ends
+--release` of the ECO'd top followed (`runs/eco12.rst`). C16 then ran
+`make signoff` in one command from a fresh clone of `6283ed9` (the design,
+flow and configuration of the tag; only documents differ) with an empty
+`build/`, on a new machine, in 3 h 30 min: both levels of 1.1, the ECO
+and the ECO'd top came out equal to C9's and C14's databases byte for byte,
+with C14's sign-off lines and checks, and `make handoff` and `make
+check-handoff` passed. The partition ends SIGNOFF PASS. The ECO'd top ends
 SIGNOFF OPEN on its two tool rows alone, the same IR drop and `M4.W.3` items
 as the top of 1.1, with the project's stand-ins passing, so it is not signed
 off, and the release bars fail on those two items. What 1.2 brings:
@@ -68,8 +75,8 @@ off, and the release bars fail on those two items. What 1.2 brings:
   corrects what it writes.
 - Builds repeat. The flow sorted two clock and scan lists by memory address
   and now sorts them by name (commit `36433b8`, no change to the design).
-  C11, C12, C13 and C14 built C9's databases of 1.1 byte for byte, and C13
-  built E13's ECO'd top byte for byte. A rebuild is checked against a release
+  C11 to C16 built C9's databases of 1.1 byte for byte, C13 built E13's
+  ECO'd top and C16 E14's and C14's byte for byte, C16 on a new machine. A rebuild is checked against a release
   by the `database_sha256` column of its manifests (`runs/handoff/`, 1.2's in
   `runs/handoff/1.2/`).
 
@@ -78,7 +85,8 @@ off, and the release bars fail on those two items. What 1.2 brings:
 ## Targets
 
 Figures name their run. P20 and T17 are the partition and top of C9, C14 the
-release run of 1.2 at commit `558df7f`; records are in `runs/`
+release run of 1.2 at commit `558df7f` (C16 repeated every figure of the
+Release 1.2 column from the same databases); records are in `runs/`
 (`runs/rebuild5.rst` for C8 and C9, `runs/eco12.rst` for C14).
 
 | Target | Required | Release 1.1 | Run | Release 1.2 | Run |
@@ -107,7 +115,7 @@ Closed:
 - Reference model with case sets, and two Murphi models of the maintenance protocol (`make model`, outside CI); each counterexample is a bench check.
 - RTL of every unit at full size, six stages a partition, with the core reset registered at the west edge and beside each user.
 - Self-checking bench with nine runs and a partition bench, with every reset checked in its first cycles; coverage and mutants at their bars at both levels.
-- Unbroken `make signoff` runs from fresh clones with an empty `build/`: C5 (release 1.0), C7, C8 and C9 (release 1.1).
+- Unbroken `make signoff` runs from fresh clones with an empty `build/`: C5 (release 1.0), C7, C8 and C9 (release 1.1), and C16 (release 1.2, on a new machine, every database equal to C9's and C14's).
 - Partition: SIGNOFF PASS on the corrected revision 2 and under the release bars (P20), with setup +88.2 ps, hold +1.5 ps, port skew 21.8 ps and IR drop 0.63 %.
 - Top: SIGNOFF OPEN with only the two tool rows open (T17). Setup and hold in both modes, clocks, LVS, routing with no marker, DRC but for the tool row, slew, port buffers, bench, gate-level simulation, coverage, mutants, equivalence, the level check and the record pass.
 - Flat timing met at SS and FF in both modes with one partition layout in all four places, and every partition port within revision 2 in each place (C9). The top's ECO repairs by flat timing, in the top only, the hold of paths across a partition's edge, the outputs below their hold minimum and the inputs over their setup budget (runs E6, E7).
