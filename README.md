@@ -151,7 +151,7 @@ Debian's packages.
 
 ## Use
 
-- `bash .ci/run` is the test command: lock, design, bench, mutants and coverage at both levels and of release 1.2's patched RTL and bench (`make eco-sources` first), the partition flow through global placement with its floorplan check, and the early constraint checks. 9 of 9 passed from fresh clones with an empty HOME at commits `8309214` (14 min), `5af705d` (10 min) `3e000ed`, the commit of tag `v1.2` (8 min), and, on a new machine, `6283ed9` (13 min) and `f7fe4e9`, the commit of C16's figures (12 min).
+- `bash .ci/run` is the test command: lock, design, bench, mutants and coverage at both levels and of release 1.2's patched RTL and bench (`make eco-sources` first), the partition flow through global placement with its floorplan check, and the early constraint checks. 9 of 9 passed from fresh clones with an empty HOME at commits `8309214` (14 min), `5af705d` (10 min), `3e000ed`, the commit of tag `v1.2` (8 min), and, on a new machine, `6283ed9` (13 min) and `f7fe4e9`, the commit of C16's figures (12 min).
 - `make partition` and `make top` run the flows of 1.1 at 8 threads, and `make eco` the ECO stage of 1.2 on the routed top, with its repair round on the extracted top (8 threads). `make signoff` builds both levels of 1.1 from scratch, then the ECO and the partition's views of 1.2 with their check (`make lpm_partition-check-fast-view`), runs `signoff` on the partition (beside the top's flow) and on the ECO'd top (`signoff/axim_lpm_eco.toml`), and then the project's checks on the ECO'd top (`make checks-eco`). `make signoff-1.1` keeps the sequence of 1.1, which C9 ran from 04:45 to 07:00.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode (the partition's revision 2, with revision 1 beside it) and the database of both levels, each with a manifest, and `make check-handoff` holds them to the database that sign-off judged. They take the ECO'd top and the partition's views of 1.2; `make handoff-1.1` and `make check-handoff-1.1` take those of 1.1.
 - `make checks` runs the project's own checks on the top of 1.1, and `make checks-eco` on the ECO'd top into `build/checks_eco`: scan flush, four-state reset, SLVT share, channels, flat timing, per-context budgets, the IR split, and the two stand-ins for sign-off's top-level DRC and IR drop (`check-drc-nested`, `check-ir-hier`).
