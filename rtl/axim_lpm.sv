@@ -191,6 +191,7 @@ module axim_lpm
   logic [DATA_BITS-1:0]       core_read_data;
   logic [31:0]                core_corrected_count;
   logic [31:0]                core_uncorrectable_count;
+  logic [8:0]                 core_error_source;
 
   // the top's own chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
@@ -546,6 +547,7 @@ module axim_lpm
     .read_data            (core_read_data),
     .corrected_count      (core_corrected_count),
     .uncorrectable_count  (core_uncorrectable_count),
+    .error_source         (core_error_source),
     .slot_misuse_seen     (slot_misuse_seen),
     .acc_valid            (acc_valid),
     .acc_write            (acc_write),
@@ -607,7 +609,8 @@ module axim_lpm
     .core_result_base         (core_result_base),
     .core_read_data           (core_read_data),
     .core_corrected_count     (core_corrected_count),
-    .core_uncorrectable_count (core_uncorrectable_count)
+    .core_uncorrectable_count (core_uncorrectable_count),
+    .core_error_source        (core_error_source)
   );
 
 endmodule

@@ -42,7 +42,8 @@ module lpm_axil_regs
   input  logic [NODE_BITS-1:0]   core_result_base,
   input  logic [DATA_BITS-1:0]   core_read_data,
   input  logic [31:0]            core_corrected_count,
-  input  logic [31:0]            core_uncorrectable_count
+  input  logic [31:0]            core_uncorrectable_count,
+  input  logic [8:0]             core_error_source
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -91,7 +92,8 @@ module lpm_axil_regs
         write_resp = cmd_allowed ? RESP_OKAY : RESP_SLVERR;
       end
       REG_ID[11:2], REG_CONFIG[11:2], REG_STATUS[11:2], REG_RESULT[11:2],
-      REG_RDATA_LO[11:2], REG_RDATA_HI[11:2], REG_CORRECTED[11:2], REG_UNCORRECTABLE[11:2]: begin
+      REG_RDATA_LO[11:2], REG_RDATA_HI[11:2], REG_CORRECTED[11:2], REG_UNCORRECTABLE[11:2],
+      REG_ERROR_SOURCE[11:2]: begin
         write_resp = RESP_SLVERR;
       end
       default: begin
@@ -186,6 +188,7 @@ module lpm_axil_regs
       REG_RDATA_HI[11:2]:      read_value = 32'(core_read_data[DATA_BITS-1:32]);
       REG_CORRECTED[11:2]:     read_value = core_corrected_count;
       REG_UNCORRECTABLE[11:2]: read_value = core_uncorrectable_count;
+      REG_ERROR_SOURCE[11:2]:  read_value = 32'(core_error_source);
       default: begin
         read_value = '0;
         read_resp = RESP_DECERR;

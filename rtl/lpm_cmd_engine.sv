@@ -23,6 +23,7 @@ module lpm_cmd_engine
   output logic [DATA_BITS-1:0]              read_data,
   output logic [31:0]                       corrected_count,
   output logic [31:0]                       uncorrectable_count,
+  output logic [8:0]                        error_source,
 
   input  logic [1:0]                        slot_misuse_seen,
 
@@ -533,5 +534,61 @@ module lpm_cmd_engine
       end
     end
   end
+
+  // first event by lowest lane, then lowest stage
+  logic                         event_any;
+  logic                         event_several;
+  logic                         lane0_event;
+  logic [TRIE_STAGES-1:0]       lane_events;
+  logic                         first_lane;
+  logic [GLOBAL_STAGE_BITS-1:0] first_stage;
+
+  always_comb begin
+    event_any = 1'b0;
+    event_several = 1'b0;
+    for (int i = 0; i < EVENT_BITS; i++) begin
+      event_several = event_several || (event_any && uncorrectable_events[i]);
+      event_any = event_any || uncorrectable_events[i];
+    end
+  end
+
+  assign lane0_event = |uncorrectable_events[TRIE_STAGES-1:0];
+  assign first_lane = event_any && !lane0_event;
+  assign lane_events = lane0_event ? uncorrectable_events[TRIE_STAGES-1:0] : uncorrectable_events[EVENT_BITS-1:TRIE_STAGES];
+
+  always_comb begin
+    first_stage = '0;
+    for (int k = TRIE_STAGES - 1; k >= 0; k--) begin
+      if (lane_events[k]) begin
+        first_stage = GLOBAL_STAGE_BITS'(k);
+      end
+    end
+  end
+
+  // error source
+  logic                         error_valid;
+  logic                         error_lane;
+  logic [GLOBAL_STAGE_BITS-1:0] error_stage;
+  logic                         error_more;
+
+  // A clear loads the events of its own edge as an empty register would, so
+  // that the register and the counter hold the same events after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+      error_lane <= 1'b0;
+      error_stage <= '0;
+      error_more <= 1'b0;
+    end else if (clear || !error_valid) begin
+      error_valid <= event_any;
+      error_lane <= first_lane;
+      error_stage <= first_stage;
+      error_more <= event_several;
+    end else begin
+      error_more <= error_more || event_any;
+    end
+  end
+
+  assign error_source = {error_more, error_stage, 2'b00, error_lane, error_valid};
 
 endmodule

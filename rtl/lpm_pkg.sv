@@ -65,6 +65,7 @@ package lpm_pkg;
   localparam logic [11:0] REG_RDATA_HI = 12'h024;
   localparam logic [11:0] REG_CORRECTED = 12'h028;
   localparam logic [11:0] REG_UNCORRECTABLE = 12'h02C;
+  localparam logic [11:0] REG_ERROR_SOURCE = 12'h030;
   localparam logic [31:0] ID_VALUE = 32'h4C50_4D01;
 
   // scan

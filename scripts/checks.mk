@@ -11,17 +11,12 @@ CHECK_RESULTS ?= build/checks
 CHECK_ENV = TOP_BUILD=$(CHECK_TOP_BUILD) TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF) TOP_SIGNOFF_NAME=$(CHECK_TOP_NAME) \
   CHECKS=$(CHECK_RESULTS)
 
-.PHONY: checks checks-eco check-scan-flush check-four-state check-slvt-share check-channels \
+.PHONY: checks check-scan-flush check-four-state check-slvt-share check-channels \
   check-flat-inputs check-flat-timing check-port-budgets check-ir-split check-drc-nested check-ir-hier \
   check-handoff
 
 checks: check-scan-flush check-four-state check-slvt-share check-channels check-flat-timing \
   check-port-budgets check-drc-nested check-ir-hier check-ir-split
-
-# The ECO'd top runs the same targets in a make of its own, since one make
-# runs each target once. Both tops share the partition's build and sign-off.
-checks-eco:
-	$(MAKE) checks CHECK_TOP_BUILD=$(ECO_BUILD) CHECK_TOP_NAME=axim_lpm_eco CHECK_RESULTS=build/checks_eco
 
 check-scan-flush:
 	$(CHECK_ENV) scripts/scan_flush lpm_partition

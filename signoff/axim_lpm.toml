@@ -6,7 +6,6 @@ patience = 3
 
 [vars]
 partition_views = "build/lpm_partition/views"
-typical_view = "build/axim_lpm/partition_views"
 
 [files]
 synth = "build/axim_lpm/synth.v"
@@ -26,7 +25,7 @@ model = ["sim/fakeram7_256x32.v"]
 name = "lpm_partition"
 lef = "build/axim_lpm/partition_lef/lpm_partition.lef"
 gds = "build/lpm_partition/final.gds"
-lib = { slow = "$partition_views/lpm_partition_slow.lib", typical = "$typical_view/lpm_partition_typical.lib", fast = "$partition_views/lpm_partition_fast.lib" }
+lib = { slow = "$partition_views/lpm_partition_slow.lib", typical = "$partition_views/lpm_partition_typical.lib", fast = "$partition_views/lpm_partition_fast.lib" }
 
 # the register file decodes word addresses
 [[allow]]

@@ -20,12 +20,6 @@ export TOP_PARTITION_SLOW := $(PARTITION_VIEWS)/lpm_partition_slow.lib
 export TOP_PARTITION_FAST := $(PARTITION_VIEWS)/lpm_partition_fast.lib
 TOP_VIEWS := $(TOP_PARTITION_LEF) $(TOP_PARTITION_SLOW) $(TOP_PARTITION_FAST)
 
-# The partition's flow writes no typical view, which sign-off needs, so the top
-# writes one from the same database by the same method.
-TYPICAL_VIEWS ?= $(TOP_BUILD)/partition_views
-TYPICAL_SOURCE ?= build/lpm_partition/final.odb
-TYPICAL_SPEF ?= build/lpm_partition/final.spef
-
 # The platform bars scan flops and clock gates; DFFHQx4 is barred instead, since it has no scan twin.
 # The platform sets this list, so it must be given on make's command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
@@ -35,9 +29,9 @@ TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/asap7/axim_lpm/base
 
 .PHONY: top axim_lpm-synth axim_lpm-floorplan axim_lpm-pdn axim_lpm-place axim_lpm-image axim_lpm-cts \
   axim_lpm-grt axim_lpm-route axim_lpm-extract axim_lpm-eco-flat axim_lpm-eco axim_lpm-final axim_lpm-gds \
-  axim_lpm-typical-view axim_lpm-route-image axim_lpm-bumps
+  axim_lpm-route-image axim_lpm-bumps
 
-top: axim_lpm-gds axim_lpm-typical-view axim_lpm-route-image axim_lpm-bumps
+top: axim_lpm-gds axim_lpm-route-image axim_lpm-bumps
 
 axim_lpm-synth:
 	@mkdir -p $(TOP_BUILD)/logs
@@ -163,13 +157,6 @@ axim_lpm-gds: axim_lpm-final
 	    -rd in_files='$(TOP_GDS)' -rd block_files=$(CURDIR)/$(TOP_PARTITION_GDS) -rd out_file=$(TOP_BUILD)/final.gds \
 	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -r $(TOP_FLOW)/stream.py \
 	    > $(TOP_BUILD)/logs/9_gds.log 2>&1"
-
-axim_lpm-typical-view:
-	@mkdir -p $(TOP_BUILD)/logs
-	$(STAGE) $(TOP_BUILD)/stamps/typical_view $(TYPICAL_SOURCE) $(TYPICAL_SPEF) $(TOP_FLOW)/partition_views.tcl \
-	  $(TOP_COMMON) constraints/lpm_partition/func.sdc -- \
-	  env VIEW_CORNER=typical VIEW_DATABASE=$(TYPICAL_SOURCE) VIEW_SPEF=$(TYPICAL_SPEF) VIEW_DIR=$(TYPICAL_VIEWS) \
-	    $(call TOP_OPENROAD,typical_view) $(TOP_FLOW)/partition_views.tcl
 
 axim_lpm-route-image: axim_lpm-final
 	$(STAGE) $(TOP_BUILD)/stamps/route_image $(TOP_BUILD)/final.odb $(TOP_FLOW)/image.tcl -- \

@@ -9,18 +9,16 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_PARTITION_DATABASE ?= $(PARTITION_BUILD)/final.odb
 HANDOFF_PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds
 HANDOFF_PARTITION_RUN ?= $(PARTITION_BUILD)/logs/7_fill.log
-# Release 1.2 hands off the ECO'd top and the partition's corrected timing
-# views. Release 1.1's are made by make handoff-1.1.
-HANDOFF_TOP_DATABASE ?= $(ECO_BUILD)/final.odb
-HANDOFF_TOP_GDS ?= $(ECO_BUILD)/final.gds
-HANDOFF_TOP_RUN ?= $(ECO_BUILD)/logs/3_final.log
-HANDOFF_TOP_GDS_RUN ?= $(ECO_BUILD)/logs/4_gds.log
-HANDOFF_PARTITION_VIEWS ?= $(ECO_PARTITION_VIEWS)
-HANDOFF_PARTITION_VIEW_RUN ?= $(PARTITION_BUILD)/logs/9_views_1_2
+HANDOFF_TOP_DATABASE ?= $(TOP_BUILD)/final.odb
+HANDOFF_TOP_GDS ?= $(TOP_BUILD)/final.gds
+HANDOFF_TOP_RUN ?= $(TOP_BUILD)/logs/8_final.log
+HANDOFF_TOP_GDS_RUN ?= $(TOP_BUILD)/logs/9_gds.log
+HANDOFF_PARTITION_VIEWS ?= $(PARTITION_VIEWS_DIR)
+HANDOFF_PARTITION_VIEW_RUN ?= $(PARTITION_BUILD)/logs/9_views
 
 # sign-off runs that judged them
 HANDOFF_PARTITION_SIGNOFF ?= build/signoff/lpm_partition
-HANDOFF_TOP_SIGNOFF ?= build/signoff/axim_lpm_eco
+HANDOFF_TOP_SIGNOFF ?= build/signoff/axim_lpm
 
 # constraints of each mode, and revision 1 of the partition's beside revision 2
 # Each file keeps its place below the level's constraints folder, so a

@@ -109,13 +109,16 @@ lpm_partition-gds: lpm_partition-fill | $(PARTITION_BUILD)/logs
 	    -rd tech_file=$(PARTITION_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(PARTITION_BUILD)/logs/8_gds.log 2>&1"
 
-# each corner in a session of its own, or the fast view gets slow clock-to-output times
+# Each corner is written in a session of its own, or the fast view gets slow
+# clock-to-output times. write_timing_model's clocked arcs are timed again with
+# the derates, and its own model stays in views/model.
+PARTITION_VIEWS_DIR := $(PARTITION_BUILD)/views
 lpm_partition-views: lpm_partition-fill | $(PARTITION_BUILD)/logs
 	$(STAGE) $(PARTITION_BUILD)/stamps/views $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef \
 	  $(PARTITION_FLOW)/views.tcl $(PARTITION_COMMON) constraints/lpm_partition/func.sdc -- \
-	  bash -c "VIEW_CORNER=slow $(call PARTITION_OPENROAD,9_views_slow) $(PARTITION_FLOW)/views.tcl && \
-	    VIEW_CORNER=typical $(call PARTITION_OPENROAD,9_views_typical) $(PARTITION_FLOW)/views.tcl && \
-	    VIEW_CORNER=fast $(call PARTITION_OPENROAD,9_views_fast) $(PARTITION_FLOW)/views.tcl"
+	  bash -c "$(foreach corner,slow typical fast,VIEW_CORNER=$(corner) DATABASE=$(PARTITION_BUILD)/final.odb \
+	    SPEF=$(PARTITION_BUILD)/final.spef VIEWS=$(PARTITION_VIEWS_DIR) \
+	    $(call PARTITION_OPENROAD,9_views_$(corner)) $(PARTITION_FLOW)/views.tcl &&) true"
 
 lpm_partition-route-image: lpm_partition-fill | $(PARTITION_BUILD)/logs
 	$(STAGE) $(PARTITION_BUILD)/stamps/route_image $(PARTITION_BUILD)/final.odb $(PARTITION_FLOW)/images.tcl -- \
@@ -138,13 +141,28 @@ lpm_partition-images: lpm_partition-place | $(PARTITION_BUILD)/logs
 	  bash -c "for image in floorplan placement; do IMAGE=\$$image QT_QPA_PLATFORM=offscreen \
 	    $(call PARTITION_OPENROAD,image_\$$image) -gui $(PARTITION_FLOW)/images.tcl || exit 1; done"
 
-# Release 1.2's views: write_timing_model's clocked arcs timed again with the
-# derates, each corner in a session of its own
-PARTITION_VIEWS_1_2 := $(PARTITION_BUILD)/views_1_2
-.PHONY: lpm_partition-views-1.2
-lpm_partition-views-1.2: lpm_partition-fill | $(PARTITION_BUILD)/logs
-	$(STAGE) $(PARTITION_BUILD)/stamps/views_1_2 $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef \
-	  $(PARTITION_FLOW)/views_1_2.tcl $(PARTITION_COMMON) constraints/lpm_partition/func.sdc -- \
-	  bash -c "$(foreach corner,slow typical fast,VIEW_CORNER=$(corner) DATABASE=$(PARTITION_BUILD)/final.odb \
-	    SPEF=$(PARTITION_BUILD)/final.spef VIEWS=$(PARTITION_VIEWS_1_2) \
-	    $(call PARTITION_OPENROAD,9_views_1_2_$(corner)) $(PARTITION_FLOW)/views_1_2.tcl &&) true"
+# The fast view against the partition's own earliest paths at FF. The raw
+# model of write_timing_model is known to be late, so its check must fail.
+FAST_VIEW_CHECKS := build/checks/fast_view
+.PHONY: lpm_partition-check-fast-view
+lpm_partition-check-fast-view: lpm_partition-views
+	mkdir -p $(FAST_VIEW_CHECKS)
+	failed=0; \
+	for view in model corrected; do \
+	  liberty=$(PARTITION_VIEWS_DIR)/lpm_partition_fast.lib; \
+	  if [ $$view = model ]; then liberty=$(PARTITION_VIEWS_DIR)/model/lpm_partition_fast.lib; fi; \
+	  log=$(FAST_VIEW_CHECKS)/$$view.log; \
+	  DATABASE=$(PARTITION_BUILD)/final.odb SPEF=$(PARTITION_BUILD)/final.spef \
+	    LIBERTY=$$liberty REPORT=$(FAST_VIEW_CHECKS)/$$view.tsv \
+	    openroad -no_init -exit -threads 4 scripts/check_fast_view.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E '^check_fast_view' $$log || failed=1; \
+	  if [ $$view = model ]; then \
+	    if [ $$status -eq 0 ] || ! grep -q '^check_fast_view: FAIL .* later in the view' $$log; then \
+	      echo "check_fast_view: the raw model did not fail as known"; failed=1; \
+	    fi; \
+	  elif [ $$status -ne 0 ]; then \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -1,90 +1,0 @@
-{
-  "top": "axim_lpm",
-  "files": [
-    "build/axim_lpm_eco/src/rtl/lpm_pkg.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_secded_enc.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_secded_dec.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_clock_gate.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_sram_256x64.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_sram_256x32.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_stage.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_partition.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_ingress.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_formatter.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_mnt_master.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_free_map.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_cmd_engine.sv",
-    "build/axim_lpm_eco/src/rtl/lpm_axil_regs.sv",
-    "build/axim_lpm_eco/src/rtl/axim_lpm.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.8889,
-      "target_ns": 0.8889
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 1.7778,
-      "target_ns": 1.7778
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "axim_lpm_tb",
-    "files": [
-      "build/axim_lpm_eco/src/tb/axim_lpm_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload +set=workload +verilator+error+limit+100",
-      "+test=core_reset +set=basic +verilator+error+limit+100",
-      "+test=reg_reset +set=basic +verilator+error+limit+100",
-      "+test=slots +set=basic +verilator+error+limit+100",
-      "+test=commands +set=basic +verilator+error+limit+100",
-      "+test=errors +set=basic +verilator+error+limit+100",
-      "+test=walks +set=basic +verilator+error+limit+100",
-      "+test=banks +set=basic +verilator+error+limit+100",
-      "+test=ecc +set=basic +verilator+error+limit+100",
-      "+test=error_source +set=basic +verilator+error+limit+100"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/lpm_model.py",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_256x32",
-    "lpm_partition"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/axim_lpm/config.mk",
-    "sdc": [
-      "constraints/axim_lpm/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
