@@ -1203,19 +1203,177 @@ partition's earliest path with the early derate (C10), which a reader takes
 as hold margin, and arcs 16.6 to 23.6 ps earlier at SS than its latest path
 with the late derate.
 
-Release 1.2 writes its views with ``flow/lpm_partition/views_1_2.tcl``
-(``make lpm_partition-views-1.2``). It writes the model as before and then
-times every clocked arc again with the derates, at every load of the arc's
-table less the pin capacitance that the view states: the earliest path at FF
-and the latest at SS and TT for the clock-to-output arcs, and the setup and
-hold checks of the inputs. The clock tree path values, the transition tables
-and the pin capacitances stay as the command writes them.
-``scripts/check_fast_view.tcl`` compares each output's arc in the fast view
-with the earliest path at FF and fails on a port more than 2 ps late. It
-fails on the view of 1.1 (worst +22.5 ps) and passes on that of 1.2 (worst
-+0.1 ps), and ``make lpm_partition-check-fast-view`` requires both outcomes.
-The top of 1.1 keeps the views it was built with. The ECO, its sign-off, flat
-timing and the hand-off of 1.2 read the new ones.
+The views are written with ``flow/lpm_partition/views.tcl``, one corner a
+session (``make lpm_partition-views``). It writes the model as before, keeps it
+in ``views/model``, and then times every clocked arc again with the derates, at
+every load of the arc's table less the pin capacitance that the view states:
+the earliest path at FF and the latest at SS and TT for the clock-to-output
+arcs, and the setup and hold checks of the inputs. The clock tree path
+values, the transition tables and the pin capacitances stay as the command
+writes them. ``scripts/check_fast_view.tcl`` compares each output's arc in
+the fast view with the earliest path at FF and fails on a port more than 2 ps
+late. ``make lpm_partition-check-fast-view`` requires it to fail on the raw
+model (worst +22.5 ps on the layout of 1.1) and to pass on the corrected view
+(worst +0.1 ps in 1.2). Release 1.1 was built with the raw views and release
+1.2's ECO with the corrected ones, which every level reads from 2.0 on.
+
+Spare cells
+===========
+
+From release 2.0 both levels carry groups of spare cells, so that a fix
+after tape-out can be made in the metal and via layers alone. A group is
+placed as one cluster of adjacent cells.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inversion, or a mux select with the AO22
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - delay or a stronger drive on a rerouted net
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - gating, AND with an inverter
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - gating, OR with an inverter
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - a two-term sum of products
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - a two-term product of sums
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - inversion under control, a parity or compare bit
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a 2:1 mux, with one inverter on the select
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a register or a pipeline stage, scanned
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every spare gate input and the flops' D at 0
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a constant 1 for a fix, output left open
+
+The group is 15 cells, 7.24 um of row and 1.95 um2. Every input of a
+spare gate is tied to the group's TIELO cell, so no input floats, and every
+output is left open, so that a fix only cuts the tie wire and connects the
+output. Each spare flop has its D pin on the TIELO cell, its clock pin on the
+root net of its clock before the clock tree is built, its SE pin on
+``scan_en`` and its SI and QN pins in a scan chain. The tree builder then
+balances it as one more sink, and a fix that takes it needs no new clock wire
+and keeps full scan. Its QN drives only the next SI, which is ignored while
+``scan_en`` is 0.
+
+Spare cells are named ``spare_<group>_<cell>``, hold ``dont_touch``, and are
+counted apart from the function's cells in every size figure. The gates and
+tie cells are set ``dont_touch`` when they are placed. The flops are set
+``dont_touch`` once the clock tree is built, because the tree builder stops on
+a ``dont_touch`` sink (ODB-0370). The partition's outline was derived from
+its synthesis at 54 % and does not change. Its 42 groups add 82 um2,
+0.41 points of the core, to its first placement, and every utilization figure
+is given with and without them.
+
+Spread
+------
+
+A fix puts a spare gate into an existing net. Its wire goes out to the
+nearest group and back, so for a group D um away (Manhattan distance) the
+net gains about 2D of wire. At SS a ``NAND2x1`` with a 20 ps input slew has
+17 ps of delay into 1.4 fF and adds 5.1 ps a femtofarad, and the flow's
+signal wire estimate is 0.173 fF/um. The spare then adds 17 + 5.1 x 0.173 x
+2D = 17 + 1.8D ps, and the original driver, about the same strength, adds
+about 0.9D ps for the extra D of wire that it drives. A fix at distance D
+costs about 17 + 2.7D ps. The partition's worst setup slack at sign-off was
++88.2 ps in 1.1 and 1.2, so 70 ps for a fix leaves setup met on every path of
+the partition, and D must be at most (70 - 17) / 2.7 = 19.6 um. At the top the
+same rule holds on every path with 70 ps of slack. A fix on a path with less
+needs a group nearer than the plan's spread, or a second spare to split the
+wire.
+
+In the partition each stage column has 33.39 um of width, the SRAMs on its
+east side and the stage's logic in a strip 15.6 um wide west of them, from
+16.4 to 100.7 um above the core's south edge, with the maintenance strip
+below the SRAMs. The index adder, the address register, the bank mux, the
+SECDED decoder and the match update all sit in the logic strip, so it gets
+the denser grid.
+
+.. list-table:: Spare groups in the partition, from the core's south-west corner
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Region
+     - Groups
+     - Centres (um)
+   * - logic strip of each column
+     - 5 a column
+     - x = column's west edge + 7.8, y = 24.8, 41.7, 58.6, 75.4, 92.3
+   * - maintenance strip under each column
+     - 2 a column
+     - x = column's west edge + 8.35 and + 25.04, y = 8.2
+   * - all six columns
+     - 42
+     -
+
+No point of a logic strip is more than 7.8 + 8.4 = 16.2 um from a group,
+except its north end, 7.8 + 8.4 = 16.2 um from the last group as well, and no
+point of the maintenance strip more than 8.35 + 7.7 = 16.1 um. A fix in the
+partition therefore costs at most about 17 + 2.7 x 16.2 = 61 ps. The
+partition has 42 groups, 630 cells and 84 spare flops.
+
+The top's own logic sits in the west strip (19.44 um wide, the whole core
+height) and the east strip (5.72 um). The register file, the command engine,
+the allocator and the maintenance master lie in the middle band of the west
+strip, one partition high about the spine, where a functional fix is most
+likely, so that band gets two groups in each of its rows. The channels get none, since
+they hold only spine repeaters and the OR of the read data, and a fix on the
+maintenance bus is made at its west end.
+
+.. list-table:: Spare groups in the top, from the core's south-west corner
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Region
+     - Groups
+     - Centres (um)
+   * - west strip, middle band (y 55.9 to 157.1), beside the free-map SRAM
+     - 6
+     - x = 11.9 and 17.0, y = 64.5, 81.7, 98.9
+   * - west strip, middle band, above the SRAM
+     - 6
+     - x = 4.86 and 14.58, y = 116.1, 133.3, 150.5
+   * - west strip, south and north of the band
+     - 6
+     - x = 9.72, y = 9.3, 27.9, 46.5 and 166.4, 185.0, 203.7
+   * - east strip
+     - 8
+     - x = 435.18, y = 13.3, 39.9, 66.5, 93.1, 119.7, 146.3, 172.9, 199.5
+   * - all
+     - 26
+     -
+
+The west strip spans x = 0 to 19.44 um of the core, and the free-map SRAM
+with its keep-out x = 0 to 9.44 um and y = 59.57 to 101.57 um. In the middle
+band no point is more than 2.6 + 8.6 = 11.2 um from a group beside the SRAM
+and 4.86 + 8.6 = 13.5 um above it, in the rest of the west strip 9.72 + 9.3 =
+19.0 um, and in the east strip 2.86 + 13.3 = 16.2 um. The top has 26 groups,
+390 cells and 52 spare flops.
+In the middle band one flop of each group is clocked by ``reg_clk`` and joins
+a register-domain chain, for a fix in the register file, and the other by
+``clk``. Every other spare flop is clocked by ``clk``. The placement script
+finds each group's legal position nearest its centre, so a group may move
+by a few sites, and the floorplan check holds every group within 3 um of its
+centre.
 
 Sizes and margins
 =================
