@@ -231,11 +231,12 @@ module axim_lpm
     end
   end
 
-  // the register file sees the core reset from its first cycle, ahead of the
-  // registered copy, so no command is taken while the engine is about to reset
+  // The command gate takes the core reset from the west edge register that
+  // resets the engine, so it closes in the cycle in which the engine enters
+  // reset. The raw port was the top's worst setup path, through the gate.
   logic register_core_ready;
 
-  assign register_core_ready = core_ready && rst_n && core_reset_n;
+  assign register_core_ready = core_ready && core_reset_n;
 
   // ingress
   lpm_ingress u_ingress0 (

@@ -2,7 +2,6 @@ source flow/common/libraries.tcl
 source flow/common/port_clock.tcl
 source flow/axim_lpm/clocks.tcl
 source flow/axim_lpm/reports.tcl
-source flow/axim_lpm/reset_gate.tcl
 read_libraries -vts {LVT SLVT} -corners {slow fast} -macros {fakeram7_256x32} \
   -blocks [list [list $::env(TOP_PARTITION_LEF) $::env(TOP_PARTITION_SLOW) $::env(TOP_PARTITION_FAST)]]
 read_db build/axim_lpm/7_route.odb
@@ -82,7 +81,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
-hold_repair_off_gate -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 60 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 60 -verbose
 repair_design -slew_margin 20 -cap_margin 10
 
 # boundary pins still short of the margin by flat timing

@@ -2,7 +2,6 @@ source flow/common/libraries.tcl
 source flow/common/port_clock.tcl
 source flow/axim_lpm/clocks.tcl
 source flow/axim_lpm/reports.tcl
-source flow/axim_lpm/reset_gate.tcl
 read_libraries -vts {LVT SLVT} -corners {slow fast} -macros {fakeram7_256x32} \
   -blocks [list [list $::env(TOP_PARTITION_LEF) $::env(TOP_PARTITION_SLOW) $::env(TOP_PARTITION_FAST)]]
 read_db build/axim_lpm/5_cts.odb
@@ -39,15 +38,14 @@ report_stage_timing 6_grt_before_repair
 # up to 38 % worse than this repair's estimate left them, on the long spine
 # nets, so the margins cover those gaps. A second electrical pass takes the
 # nets of the hold buffers.
-split_reset_register
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
-hold_repair_off_gate -hold_margin 25 -setup_margin 0 -max_buffer_percent 60 -verbose
+repair_timing -hold -hold_margin 25 -setup_margin 0 -max_buffer_percent 60 -verbose
 
 # In C3 the hold repair stalled for 2,000 iterations on one key input, then
 # kept 807 of its 3,073 buffers and stopped 29 ps short of the margin, so a
 # second call takes up what the first left.
-hold_repair_off_gate -hold_margin 25 -setup_margin 0 -max_buffer_percent 60 -verbose
+repair_timing -hold -hold_margin 25 -setup_margin 0 -max_buffer_percent 60 -verbose
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
 detailed_placement
 check_placement -verbose

@@ -71,7 +71,7 @@ axim_lpm-image: axim_lpm-place
 	  env QT_QPA_PLATFORM=offscreen $(call TOP_OPENROAD,image) -gui $(TOP_FLOW)/image.tcl
 
 TOP_STAGE_TCL := $(TOP_COMMON) flow/common/port_clock.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/reports.tcl \
-  $(TOP_FLOW)/reset_gate.tcl constraints/axim_lpm/func.sdc
+  constraints/axim_lpm/func.sdc
 
 axim_lpm-cts: axim_lpm-place
 	$(STAGE) $(TOP_BUILD)/stamps/cts $(TOP_BUILD)/4_place.odb $(TOP_VIEWS) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_TCL) \
