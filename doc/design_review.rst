@@ -408,6 +408,104 @@ each fix, and the runs named are those of the patched bench.
      - The fields are given in terms of S, and codes 2S to 15 never occur.
      - error_source (field encoding)
 
+Spare cells
+===========
+
+The spare-cell plan of release 2.0 was reviewed on its own, with only the
+requirements, its section of the specification and the integration notes, by
+working two metal-only fixes through it: one bit of the register file's read
+data changed in function, and one gate added on a stage's index path in the
+partition. Both fixes can be made in metal with the plan's groups, the first
+with an XOR2x1 or an AO22x1 and an INVx2 within 16.5 um of the register file
+(about 61 to 68 ps at SS with the derate), the second with a NAND2x1 or an
+AO22x1 and an INVx2 ahead of the address driver (about 50 to 62 ps), each
+routed on the level's own signal layers with V1 onto the cells' M1 pins. The
+figures are the review's estimates from the Liberty tables, not runs. The
+cases below failed against the first version of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 29 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A register-clock spare flop takes D from a core-domain register beside
+       it. At FF with the derates the data arrives at 282.2 ps and is
+       required at 291.3 ps, so hold fails by 9.1 ps. The first group had one
+       BUFx2 (13.9 ps at FF) and no rule for hold.
+     - high
+     - Two BUFx2 in each group, and a fix that opens a short path is timed
+       at FF with the derates before it is taken (Spare cells, Using a spare).
+     - not covered until a trial fix is run on 2.0
+   * - S2
+     - A new gating input into an SRAM address pin from a register 3 to 5 um
+       away arrives after 49.8 ps at FF with the derate, against 50 ps of SRAM
+       hold and 8 ps of uncertainty, so it fails by 8.2 ps.
+     - high
+     - As S1. Every new input into an SRAM pin is padded.
+     - as S1
+   * - S3
+     - The spread was derived for a NAND2x1 with no derate. With the 5 %
+       derate and slews carried through, an AO22x1 at 19.0 um adds 73.7 ps and
+       passes the 70 ps allowance only up to 17.4 um (XOR2x1 17.9 um).
+     - medium
+     - The plan states the reach of the mux and the XOR. The spare check
+       prints the farthest point of the logic from a placed group, which a
+       fix compares with them.
+     - ``scripts/check_spares.tcl`` in CI (partition) and in ``make checks``
+   * - S4
+     - The 70 ps allowance rested on the slack of 1.1 and 1.2, which had no
+       spares, and the top had no figure for its register-file paths.
+     - medium
+     - The slack of 2.0 at sign-off is given for both levels in its run
+       record, and a fix reads the slack of its own path.
+     - the run record of 2.0
+   * - S5
+     - A mux put on an SRAM address net (two pins up to 42 um apart, 17.3 fF,
+       driven by a BUFx4) adds 106.5 ps and fails. Ahead of the BUFx4 it adds
+       58.7 ps.
+     - medium
+     - A spare goes in ahead of the driver of a net with more than a few
+       femtofarads of load (Using a spare).
+     - not covered until a trial fix is run on 2.0
+   * - S6
+     - Nothing held an ECO to the metal layers. A repair or a legalization in
+       the fix's script would move or resize cells and still pass sign-off,
+       and the hand-off's checksums cannot tell metal from base layers.
+     - medium
+     - The fix's sign-off configuration holds every cell of the release in
+       place, and its GDS is compared with the release's below M1.
+     - the configuration of the first metal-only fix
+   * - S7
+     - Two groups of one 7.24 um row at x = 11.9 and 17.0 um beside the
+       free-map SRAM overlap and cross into the keep-out and the partition.
+       A point of the band south of the SRAM lay 19.8 um from a group. The
+       east strip is narrower than a group's row.
+     - low
+     - The top's groups are laid in two rows of at most 4.4 um, and the
+       west strip outside the band has four groups south and four north. The
+       check measures the placed groups.
+     - ``scripts/check_spares.tcl`` on the placed top
+   * - S8
+     - A partition fix lands in all four copies, which the partition cannot
+       tell apart, so a fix for global stage 3 also changes stage 9.
+     - low
+     - None in the layout, since the partition has no strap by design. A fix
+       meant for one stage is gated by a lane-state field.
+     - not covered
+   * - S9
+     - A spare that a fix uses cannot be connected while it is ``dont_touch``
+       (ODB-0370), keeps its ``spare_`` name, and the scan table of the
+       integration notes was that of 1.x.
+     - low
+     - A fix clears ``dont_touch`` on the spares it takes and lists them. The
+       integration notes give 2.0's chains.
+     - the run record of 2.0
+
 Protocol model cases
 ====================
 

@@ -1235,8 +1235,8 @@ placed as one cluster of adjacent cells.
      - 2
      - inversion, or a mux select with the AO22
    * - ``BUFx2_ASAP7_75t_L``
-     - 1
-     - delay or a stronger drive on a rerouted net
+     - 2
+     - hold delay on a new short path, or drive on a rerouted net
    * - ``NAND2x1_ASAP7_75t_L``
      - 2
      - gating, AND with an inverter
@@ -1265,7 +1265,9 @@ placed as one cluster of adjacent cells.
      - 1
      - a constant 1 for a fix, output left open
 
-The group is 15 cells, 7.24 um of row and 1.95 um2. Every input of a
+The group is 16 cells, 7.51 um of row and 2.03 um2. In the partition it is
+placed as one row, and in the top, whose strips are narrow, as two rows of at
+most 4.4 um. Every input of a
 spare gate is tied to the group's TIELO cell, so no input floats, and every
 output is left open, so that a fix only cuts the tie wire and connects the
 output. Each spare flop has its D pin on the TIELO cell, its clock pin on the
@@ -1280,8 +1282,8 @@ counted apart from the function's cells in every size figure. The gates and
 tie cells are set ``dont_touch`` when they are placed. The flops are set
 ``dont_touch`` once the clock tree is built, because the tree builder stops on
 a ``dont_touch`` sink (ODB-0370). The partition's outline was derived from
-its synthesis at 54 % and does not change. Its 42 groups add 82 um2,
-0.41 points of the core, to its first placement, and every utilization figure
+its synthesis at 54 % and does not change. Its 42 groups add 85 um2,
+0.42 points of the core, to its first placement, and every utilization figure
 is given with and without them.
 
 Spread
@@ -1325,11 +1327,10 @@ the denser grid.
      - 42
      -
 
-No point of a logic strip is more than 7.8 + 8.4 = 16.2 um from a group,
-except its north end, 7.8 + 8.4 = 16.2 um from the last group as well, and no
-point of the maintenance strip more than 8.35 + 7.7 = 16.1 um. A fix in the
-partition therefore costs at most about 17 + 2.7 x 16.2 = 61 ps. The
-partition has 42 groups, 630 cells and 84 spare flops.
+No point of a logic strip is more than 7.8 + 8.45 = 16.25 um from a group,
+and no point of the maintenance strip more than 8.35 + 8.2 = 16.55 um. A fix in the
+partition therefore costs at most about 17 + 2.7 x 16.55 = 62 ps. The
+partition has 42 groups, 672 cells and 84 spare flops.
 
 The top's own logic sits in the west strip (19.44 um wide, the whole core
 height) and the east strip (5.72 um). The register file, the command engine,
@@ -1353,27 +1354,60 @@ maintenance bus is made at its west end.
      - 6
      - x = 4.86 and 14.58, y = 116.1, 133.3, 150.5
    * - west strip, south and north of the band
-     - 6
-     - x = 9.72, y = 9.3, 27.9, 46.5 and 166.4, 185.0, 203.7
+     - 8
+     - x = 9.72, y = 7.0, 21.0, 35.0, 49.0 and 164.1, 178.1, 192.1, 206.1
    * - east strip
      - 8
      - x = 435.18, y = 13.3, 39.9, 66.5, 93.1, 119.7, 146.3, 172.9, 199.5
    * - all
-     - 26
+     - 28
      -
 
 The west strip spans x = 0 to 19.44 um of the core, and the free-map SRAM
 with its keep-out x = 0 to 9.44 um and y = 59.57 to 101.57 um. In the middle
 band no point is more than 2.6 + 8.6 = 11.2 um from a group beside the SRAM
-and 4.86 + 8.6 = 13.5 um above it, in the rest of the west strip 9.72 + 9.3 =
-19.0 um, and in the east strip 2.86 + 13.3 = 16.2 um. The top has 26 groups,
-390 cells and 52 spare flops.
+and 4.86 + 8.6 = 13.5 um above it, in the rest of the west strip 9.72 + 7.0 = 16.7 um, and in the east strip
+2.86 + 13.3 = 16.2 um. The top has 28 groups, 448 cells and 56 spare flops.
 In the middle band one flop of each group is clocked by ``reg_clk`` and joins
 a register-domain chain, for a fix in the register file, and the other by
 ``clk``. Every other spare flop is clocked by ``clk``. The placement script
 finds each group's legal position nearest its centre, so a group may move
 by a few sites, and the floorplan check holds every group within 3 um of its
 centre.
+
+The cost of 17 + 2.7D ps holds for a NAND2x1 and counts no derate. With the
+5 % derate, and slews carried through, the mux (AO22x1) stays within 70 ps up
+to 17.4 um and the XOR2x1 up to 17.9 um. ``scripts/check_spares.tcl`` holds
+every point of the logic regions within 19.6 um of a placed group, the NAND2
+reach, and prints the farthest point, which a fix with a mux compares with
+17.4 um.
+
+Using a spare
+-------------
+
+A fix after tape-out changes only metal and via layers. It first clears
+``dont_touch`` on the spares that it takes, since the database refuses to
+disconnect a pin of a ``dont_touch`` cell or net (ODB-0370, ODB-0372), and
+lists them. The following rules come from working two fixes through this plan
+(*Axim-LPM design review*, Spare cells).
+
+- A fix that opens a new short path is timed at FF with the derates before it
+  is taken. A spare flop fed from a register beside it, or a new input into
+  an SRAM pin (50 ps of hold), fails hold by up to 9 ps unless the group's two
+  BUFx2 (about 14 ps each at FF) pad it.
+- A spare goes in ahead of the existing driver of a net with more than a few
+  femtofarads of load. An SRAM address net of two pins up to 42 um apart,
+  driven by a BUFx4, gains about 107 ps with a mux on the net and about 59 ps
+  with the mux ahead of its driver.
+- The second input that a fix brings in loads the register or gate that it
+  comes from, and every path from that source is timed again.
+- A fix in the partition changes all four copies, which the partition cannot
+  tell apart, so it lands on global stage k and k + 6 of both lanes. A fix
+  meant for one stage is gated by a lane-state field. The partition's views
+  and the top are then signed off again.
+- The fix's sign-off configuration holds every cell of the release in place
+  (master, location and orientation), and the base layers of its GDS are
+  compared with those of the release, which must be equal.
 
 Sizes and margins
 =================
