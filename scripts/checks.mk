@@ -12,11 +12,24 @@ CHECK_ENV = TOP_BUILD=$(CHECK_TOP_BUILD) TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF) TOP_SI
   CHECKS=$(CHECK_RESULTS)
 
 .PHONY: checks check-scan-flush check-four-state check-slvt-share check-channels \
-  check-flat-inputs check-flat-timing check-port-budgets check-ir-split check-drc-nested check-ir-hier \
+  check-spares check-flat-inputs check-flat-timing check-port-budgets check-ir-split check-drc-nested check-ir-hier \
   check-handoff
 
 checks: check-scan-flush check-four-state check-slvt-share check-channels check-flat-timing \
-  check-port-budgets check-drc-nested check-ir-hier check-ir-split
+  check-port-budgets check-drc-nested check-ir-hier check-ir-split check-spares
+
+# spare groups of both levels against the plan, with their flops held since the tree
+check-spares:
+	mkdir -p $(CHECK_RESULTS)
+	failed=0; \
+	for level in lpm_partition axim_lpm; do \
+	  database=build/$$level/final.odb; \
+	  if [ $$level = axim_lpm ]; then database=$(CHECK_TOP_BUILD)/final.odb; fi; \
+	  LEVEL=$$level DATABASE=$$database FLOPS_HELD=1 $(CHECK_OPENROAD) scripts/check_spares.tcl \
+	    > $(CHECK_RESULTS)/spares.$$level.log 2>&1 || failed=1; \
+	  grep '^check_spares' $(CHECK_RESULTS)/spares.$$level.log || failed=1; \
+	done; \
+	exit $$failed
 
 check-scan-flush:
 	$(CHECK_ENV) scripts/scan_flush lpm_partition

@@ -1,4 +1,5 @@
 source flow/common/libraries.tcl
+source flow/common/spares.tcl
 source flow/common/port_clock.tcl
 source flow/axim_lpm/clocks.tcl
 source flow/axim_lpm/reports.tcl
@@ -35,6 +36,9 @@ foreach blockage [$block getBlockages] {
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
+# Spare flops are held only now. The tree builder stops on a dont_touch
+# sink (ODB-0370), and the hold repair on a dont_touch load (RSZ-3009).
+hold_spare_flops
 write_db build/axim_lpm/final.odb
 write_def build/axim_lpm/final.def
 

@@ -1,6 +1,8 @@
 source flow/common/libraries.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/buffer_tree.tcl
+source flow/common/spares.tcl
+source flow/axim_lpm/spare_groups.tcl
 read_libraries -vts {LVT SLVT} -corners {slow} -macros {fakeram7_256x32} \
   -blocks [list [list $::env(TOP_PARTITION_LEF) $::env(TOP_PARTITION_SLOW) $::env(TOP_PARTITION_FAST)]]
 read_db build/axim_lpm/3_pdn.odb
@@ -18,6 +20,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set density 0.6
 global_placement -skip_io -density $density
 source flow/axim_lpm/pins.tcl
+
+# spare groups
+# They join the scan enable tree and the chains below. They are held fixed
+# through the timing-driven pass, which would scatter cells with no timing,
+# and legalized with the rest.
+place_spare_groups [top_spare_groups] scan_en 4.4
+proc spare_status {status} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+spare_status FIRM
 
 # scan enable
 # The top's own flops get a fanout tree by location, built before the
@@ -42,6 +58,7 @@ set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 $driver setLocation [$port_box xMax] [$port_box yMin]
 $driver setPlacementStatus PLACED
 global_placement -density $density -timing_driven -routability_driven
+spare_status PLACED
 
 # reset registers
 # The core reset register goes to the rst_n port, and each partition's reset

@@ -63,7 +63,7 @@ axim_lpm-bumps: axim_lpm-pdn
 
 axim_lpm-place: axim_lpm-pdn
 	$(STAGE) $(TOP_BUILD)/stamps/place $(TOP_BUILD)/3_pdn.odb $(TOP_VIEWS) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/pins.tcl $(TOP_COMMON) \
-	  flow/common/scan_stitch.tcl flow/common/buffer_tree.tcl $(TOP_SDC) -- \
+	  flow/common/scan_stitch.tcl flow/common/buffer_tree.tcl flow/common/spares.tcl $(TOP_FLOW)/spare_groups.tcl $(TOP_SDC) -- \
 	  $(call TOP_OPENROAD,4_place) $(TOP_FLOW)/place.tcl
 
 axim_lpm-image: axim_lpm-place
@@ -131,7 +131,7 @@ axim_lpm-eco: axim_lpm-eco-flat
 	  $(call TOP_OPENROAD,7_3_eco) $(TOP_FLOW)/eco.tcl
 
 axim_lpm-final: axim_lpm-eco
-	$(STAGE) $(TOP_BUILD)/stamps/final $(TOP_BUILD)/7_eco.odb $(TOP_VIEWS) $(TOP_FLOW)/final.tcl $(TOP_STAGE_TCL) -- \
+	$(STAGE) $(TOP_BUILD)/stamps/final $(TOP_BUILD)/7_eco.odb $(TOP_VIEWS) $(TOP_FLOW)/final.tcl $(TOP_STAGE_TCL) flow/common/spares.tcl -- \
 	  $(call TOP_OPENROAD,8_final) $(TOP_FLOW)/final.tcl
 
 # The partitions are streamed from their own layout, one cell placed four

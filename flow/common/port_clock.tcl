@@ -328,7 +328,8 @@ proc regroup_clock_tree {port limit} {
         # the tree builder's dummy loads go with their driver
         foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
           set load [$iterm getInst]
-          if {[$iterm isInputSignal] && ![dict exists $loads $load] && [[$load findITerm Y] getNet] eq "NULL"} {
+          set output [$load findITerm Y]
+          if {[$iterm isInputSignal] && ![dict exists $loads $load] && $output ne "NULL" && [$output getNet] eq "NULL"} {
             $load setLocation {*}$seed
           }
         }

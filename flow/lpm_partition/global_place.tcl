@@ -1,6 +1,8 @@
 source flow/common/libraries.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/buffer_tree.tcl
+source flow/common/spares.tcl
+source flow/lpm_partition/spare_groups.tcl
 read_libraries -vts {LVT SLVT} -corners {slow fast} -macros {fakeram_256x64}
 read_db build/lpm_partition/3_pdn.odb
 set_kit_dont_use
@@ -19,6 +21,11 @@ set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density 0.6
 unset_case_analysis [get_ports scan_en]
 unset_dont_touch [get_nets scan_en]
+
+# spare groups
+# They go in after the placer, which would scatter cells with no timing, and
+# before the scan enable tree and the chains, which take their flops.
+place_spare_groups [partition_spare_groups] scan_en 7.6
 
 # Budget revision 2 leaves scan_en 366 ps inside, against the 400 ps that the
 # tree of fanout 4 above the leaves took. A fanout of 8 saves a level. The

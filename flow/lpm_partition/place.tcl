@@ -39,12 +39,19 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 # cell counts
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set counts [dict create cells 0 buffers 0 inverters 0 flops 0 slvt 0 taps 0 area 0.0]
+set counts [dict create cells 0 buffers 0 inverters 0 flops 0 slvt 0 taps 0 spares 0 area 0.0 spare_area 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  dict set counts area [expr {[dict get $counts area] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  dict set counts area [expr {[dict get $counts area] + $area}]
   if {[$master isBlock]} {
+    continue
+  }
+  # spares are counted apart
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts spares
+    dict set counts spare_area [expr {[dict get $counts spare_area] + $area}]
     continue
   }
   if {[string match TAPCELL* $name]} {
@@ -68,8 +75,9 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 dict with counts {
-  set line [format "place: %d cells (taps aside), %d buffers, %d inverters, %d scan flops, %d SLVT (%.1f %%), %d taps, utilization %.2f %%" \
-    $cells $buffers $inverters $flops $slvt [expr {100.0 * $slvt / $cells}] $taps [expr {100.0 * $area / $core_area}]]
+  set line [format "place: %d cells (taps and spares aside), %d buffers, %d inverters, %d scan flops, %d SLVT (%.1f %%), %d taps, %d spare cells, utilization %.2f %% (%.2f %% without spares)" \
+    $cells $buffers $inverters $flops $slvt [expr {100.0 * $slvt / $cells}] $taps $spares [expr {100.0 * $area / $core_area}] \
+    [expr {100.0 * ($area - $spare_area) / $core_area}]]
 }
 puts $line
 set channel [open $report a]

@@ -46,8 +46,8 @@ lpm_partition-pdn: lpm_partition-floorplan | $(PARTITION_BUILD)/logs
 
 lpm_partition-global: lpm_partition-pdn | $(PARTITION_BUILD)/logs
 	$(STAGE) $(PARTITION_BUILD)/stamps/global $(PARTITION_BUILD)/3_pdn.odb $(PARTITION_FLOW)/global_place.tcl \
-	  $(PARTITION_COMMON) flow/common/scan_stitch.tcl flow/common/buffer_tree.tcl \
-	  constraints/lpm_partition/func.sdc -- \
+	  $(PARTITION_COMMON) flow/common/scan_stitch.tcl flow/common/buffer_tree.tcl flow/common/spares.tcl \
+	  $(PARTITION_FLOW)/spare_groups.tcl constraints/lpm_partition/func.sdc -- \
 	  $(call PARTITION_OPENROAD,4_1_global) $(PARTITION_FLOW)/global_place.tcl
 
 lpm_partition-place: lpm_partition-global | $(PARTITION_BUILD)/logs
@@ -85,7 +85,7 @@ lpm_partition-eco: lpm_partition-extract | $(PARTITION_BUILD)/logs
 	  $(call PARTITION_OPENROAD,7_2_eco) $(PARTITION_FLOW)/eco.tcl
 
 lpm_partition-fill: lpm_partition-eco | $(PARTITION_BUILD)/logs
-	$(STAGE) $(PARTITION_BUILD)/stamps/fill $(PARTITION_BUILD)/7_eco.odb $(PARTITION_FLOW)/fill.tcl \
+	$(STAGE) $(PARTITION_BUILD)/stamps/fill $(PARTITION_BUILD)/7_eco.odb $(PARTITION_FLOW)/fill.tcl flow/common/spares.tcl \
 	  $(PARTITION_FLOW)/reports.tcl $(PARTITION_COMMON) flow/common/port_clock.tcl constraints/lpm_partition/func.sdc -- \
 	  $(call PARTITION_OPENROAD,7_fill) $(PARTITION_FLOW)/fill.tcl
 
@@ -127,9 +127,12 @@ lpm_partition-route-image: lpm_partition-fill | $(PARTITION_BUILD)/logs
 # CI: the flow through global placement, held to its constraints, macros, supplies and floorplan
 lpm_partition-ci: lpm_partition-global | $(PARTITION_BUILD)/logs
 	$(STAGE) $(PARTITION_BUILD)/stamps/gate $(PARTITION_BUILD)/4_1_global.odb $(PARTITION_FLOW)/gate.tcl \
-	  $(PARTITION_COMMON) $(PARTITION_SDC) scripts/check_floorplan.tcl -- \
+	  $(PARTITION_COMMON) $(PARTITION_SDC) scripts/check_floorplan.tcl scripts/check_spares.tcl \
+	  $(PARTITION_FLOW)/spare_groups.tcl -- \
 	  bash -c "for mode in func shift; do MODE=\$$mode $(call PARTITION_OPENROAD,gate_\$$mode) $(PARTITION_FLOW)/gate.tcl || exit 1; done && \
-	    DATABASE=$(PARTITION_BUILD)/4_1_global.odb $(call PARTITION_OPENROAD,check_floorplan) scripts/check_floorplan.tcl"
+	    DATABASE=$(PARTITION_BUILD)/4_1_global.odb $(call PARTITION_OPENROAD,check_floorplan) scripts/check_floorplan.tcl && \
+	    LEVEL=lpm_partition DATABASE=$(PARTITION_BUILD)/4_1_global.odb FLOPS_HELD=0 \
+	      $(call PARTITION_OPENROAD,check_spares) scripts/check_spares.tcl"
 
 lpm_partition-check: lpm_partition-place | $(PARTITION_BUILD)/logs
 	$(STAGE) $(PARTITION_BUILD)/stamps/check $(PARTITION_BUILD)/4_place.odb scripts/check_floorplan.tcl -- \
