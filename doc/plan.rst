@@ -1282,9 +1282,9 @@ counted apart from the function's cells in every size figure. The gates and
 tie cells are set ``dont_touch`` when they are placed. The flops are set
 ``dont_touch`` in the last stage of each level, after the last timing repair,
 because the tree builder stops on a ``dont_touch`` sink (ODB-0370) and the
-hold repair on a ``dont_touch`` load (RSZ-3009). The spare check reads every
-group's masters at the end, so a flop that a repair resized or removed
-would show there. The partition's outline was derived from
+hold repair on a ``dont_touch`` load (RSZ-3009). A repair may size a spare
+flop up where it drives a long scan hop, and the spare check lists each one
+so sized and fails on any other change of a group's masters. The partition's outline was derived from
 its synthesis at 54 % and does not change. Its 42 groups add 85 um2,
 0.42 points of the core, to its first placement, and every utilization figure
 is given with and without them.

@@ -81,6 +81,7 @@ dict for {group insts} $groups {
 
 set centres {}
 set cell_total 0
+set resized {}
 dict for {group entry} $plan {
   lassign $entry plan_x plan_y clocks
   if {![dict exists $groups $group]} {
@@ -91,9 +92,15 @@ dict for {group entry} $plan {
   incr cell_total [llength $insts]
 
   # mix
+  # A repair may size a spare flop up where it drives a long scan hop.
   set mix [dict create]
   foreach inst $insts {
-    dict incr mix [[$inst getMaster] getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFHx(\d)_ASAP7_75t_L$} $master -> size] && $size != 1} {
+      lappend resized "[$inst getName] $master"
+      set master SDFHx1_ASAP7_75t_L
+    }
+    dict incr mix $master
   }
   dict for {master count} $group_mix {
     set found [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
@@ -256,6 +263,9 @@ foreach inst [$block getInsts] {
 # verdict
 puts [format "check_spares: %s, %d groups of %d planned, %d cells, farthest logic point %.1f um from a group (limit %.1f)" \
   $level [dict size $groups] $group_count $cell_total $worst $reach]
+foreach flop $resized {
+  puts "check_spares: flop sized up by a repair: $flop"
+}
 foreach failure [lrange $failures 0 49] {
   puts "check_spares: FAIL $failure"
 }

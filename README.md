@@ -29,6 +29,29 @@ partition layout in all four places, and every partition port lands within
 budget revision 2 in each of the four places. Release 1.0 (commit
 `259514e`, C5) is described in `doc/release.rst` as well.
 
+## Release 2.0, in progress
+
+Release 1.2 stands at tag `v1.2` (run C14, repeated byte for byte by C16).
+Release 2.0 is the next base, built from the RTL up. So far:
+
+- `rtl/` and `tb/` take release 1.2's patches, equal file by file to the
+  patched copy of `v1.2`, and ERROR_SOURCE is an ordinary register of the
+  design. The ECO stage of 1.2 and its sign-off configuration have left the
+  head, and every level reads the corrected partition views of 1.2.
+- The register file's command gate takes the core reset from `core_reset_n`,
+  the west edge register that resets the engine, in place of the raw `rst_n`
+  port, whose path through the gate was the top's worst setup path.
+- Spare-cell groups at both levels, planned in the specification (Spare
+  cells) and reviewed by working two metal-only fixes through the plan, are
+  placed by the flow and held to the plan by `scripts/check_spares.tcl`.
+- Open: the grid fix of the top's VSS hot spot, the rebuild and closure of
+  both levels on 2.0, its sign-off, hand-off and tag.
+
+Releases 1.1 and 1.2 are rebuilt from their tags: check out `v1.1` or
+`v1.2` into a fresh clone with an empty `build/` and run `make signoff`
+(at `v1.2` it builds 1.1's levels and then the ECO, and `make signoff-1.1`
+there keeps the sequence of 1.1).
+
 ## Release 1.2
 
 Release 1.2 (tag `v1.2`) adds the ERROR_SOURCE register
@@ -151,10 +174,10 @@ Debian's packages.
 
 ## Use
 
-- `bash .ci/run` is the test command: lock, design, bench, mutants and coverage at both levels and of release 1.2's patched RTL and bench (`make eco-sources` first), the partition flow through global placement with its floorplan check, and the early constraint checks. 9 of 9 passed from fresh clones with an empty HOME at commits `8309214` (14 min), `5af705d` (10 min), `3e000ed`, the commit of tag `v1.2` (8 min), and, on a new machine, `6283ed9` (13 min) and `f7fe4e9`, the commit of C16's figures (12 min).
-- `make partition` and `make top` run the flows of 1.1 at 8 threads, and `make eco` the ECO stage of 1.2 on the routed top, with its repair round on the extracted top (8 threads). `make signoff` builds both levels of 1.1 from scratch, then the ECO and the partition's views of 1.2 with their check (`make lpm_partition-check-fast-view`), runs `signoff` on the partition (beside the top's flow) and on the ECO'd top (`signoff/axim_lpm_eco.toml`), and then the project's checks on the ECO'd top (`make checks-eco`). `make signoff-1.1` keeps the sequence of 1.1, which C9 ran from 04:45 to 07:00.
-- `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode (the partition's revision 2, with revision 1 beside it) and the database of both levels, each with a manifest, and `make check-handoff` holds them to the database that sign-off judged. They take the ECO'd top and the partition's views of 1.2; `make handoff-1.1` and `make check-handoff-1.1` take those of 1.1.
-- `make checks` runs the project's own checks on the top of 1.1, and `make checks-eco` on the ECO'd top into `build/checks_eco`: scan flush, four-state reset, SLVT share, channels, flat timing, per-context budgets, the IR split, and the two stand-ins for sign-off's top-level DRC and IR drop (`check-drc-nested`, `check-ir-hier`).
+- `bash .ci/run` is the test command: lock, design, bench, mutants and coverage at both levels, the partition flow through global placement with its floorplan and spare checks, and the early constraint checks. At release 1.2 it ran 9 of 9 steps (with the patched RTL of the ECO) from fresh clones with an empty HOME at commits `8309214` (14 min), `5af705d` (10 min), `3e000ed`, the commit of tag `v1.2` (8 min), and, on a new machine, `6283ed9` (13 min) and `f7fe4e9`, the commit of C16's figures (12 min).
+- `make partition` and `make top` run the flows at 8 threads. `make signoff` builds both levels from scratch, checks the partition's fast view (`make lpm_partition-check-fast-view`), runs `signoff` on the partition (beside the top's flow) and on the top, and then the project's checks (`make checks`).
+- `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode (the partition's revision 2, with revision 1 beside it) and the database of both levels, each with a manifest, and `make check-handoff` holds them to the database that sign-off judged.
+- `make checks` runs the project's own checks on the top into `build/checks`: scan flush, four-state reset, SLVT share, channels, flat timing, per-context budgets, the IR split, the spare groups of both levels, and the two stand-ins for sign-off's top-level DRC and IR drop (`check-drc-nested`, `check-ir-hier`).
 - `make axim_lpm-bumps` compares the committed IR feed points in `signoff/axim_lpm.bumps.toml` with the top's grid.
 - `make cases` regenerates the case sets from the reference model; `make model` runs the Murphi models.
 - `build/` holds every result and is made from scratch by `make`; a stage runs again when the content of its inputs changes.
