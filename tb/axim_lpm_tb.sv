@@ -1932,8 +1932,8 @@ module axim_lpm_tb;
       if (read_response != OKAY || first_status != 0)
         fail($sformatf("%s: ERROR_SOURCE in the first cycle after the core reset reads %s (response %0d), expected 0",
                        what, source_text(first_status), read_response));
-    end else if (read_response != OKAY || !first_status[0])
-      fail($sformatf("%s: STATUS in the first cycle after the core reset reads %08h (response %0d), expected busy",
+    end else if (read_response != OKAY || !first_status[0] || !first_status[1])
+      fail($sformatf("%s: STATUS in the first cycle after the core reset reads %08h (response %0d), expected busy and init",
                      what, first_status, read_response));
     read_register(REG_STATUS, status);
     if (!status[0] || !status[1])
@@ -1943,9 +1943,9 @@ module axim_lpm_tb;
       fail($sformatf("%s: command during the map clear answered %0d, expected SLVERR", what, write_response));
     wait_idle(status);
     init_allowed = 1'b0;
-    if (status[1] || status[2] || !status[3] || status[7:4] != 0)
-      fail($sformatf("%s: STATUS after the map clear reads %08h, expected enable 0, rebuild 1, no flags", what,
-                     status));
+    if (status[1] || status[2] || !status[3] || status[7:4] != 0 || status[11:8] != RES_OK)
+      fail($sformatf("%s: STATUS after the map clear reads %08h, expected enable 0, rebuild 1, no flags, result OK",
+                     what, status));
     read_register(REG_CORRECTED, corrected);
     read_register(REG_UNCORRECTABLE, uncorrectable);
     if (corrected != 0 || uncorrectable != 0)
@@ -1956,9 +1956,12 @@ module axim_lpm_tb;
     expect_register(REG_RDATA_HI, 32'd0, '1, $sformatf("%s: RDATA_HI", what));
   endtask
 
-  // The register domain takes the command at the edge where the core reset starts, or one cycle before it.
-  task automatic raise_into_reset(input logic [31:0] word, input int length, input bit same_edge);
+  // The register domain takes the command at the first edge of the core reset (mode 1), one cycle before it (mode 2),
+  // or at the register edge after it, where the reset starts on the edge between two register edges (mode 3).
+  task automatic raise_into_reset(input logic [31:0] word, input int length, input int mode, input string what);
     int waited;
+    logic [1:0] expected;
+    string when;
     s_axil_awvalid = 1'b1;
     s_axil_awaddr = REG_CMD;
     s_axil_wvalid = 1'b1;
@@ -1966,26 +1969,48 @@ module axim_lpm_tb;
     s_axil_wstrb = 4'hF;
     waited = 0;
     forever begin
-      @(before_reg_edge);
-      if (s_axil_awready && s_axil_wready) begin
-        if (same_edge) begin
+      if (mode == 3) begin
+        // awready seen in the clk cycle after a register edge means that the write is taken at the next one
+        @(negedge clk);
+        #(low_ns / 2.0);
+        if (reg_clk && s_axil_awready && s_axil_wready) begin
           rst_n = 1'b0;
           core_reset_starts();
           core_reset_cycles = length;
           core_reset_active = 1'b1;
+          @(before_reg_edge);
+          if (core_reset_edge != cycle)
+            fail($sformatf("bench: %s: core reset from edge %0d, write aimed at edge %0d", what, core_reset_edge,
+                           cycle + 1));
+          @(negedge clk);
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+          break;
+        end
+      end else begin
+        @(before_reg_edge);
+        if (s_axil_awready && s_axil_wready) begin
+          if (mode == 1) begin
+            if (!rst_n)
+              fail($sformatf("bench: %s: core reset already under way", what));
+            rst_n = 1'b0;
+            core_reset_starts();
+            core_reset_cycles = length;
+            core_reset_active = 1'b1;
+          end
+          @(negedge clk);
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+          if (mode == 2) begin
+            core_reset_cycles = length;
+            core_reset_active = 1'b1;
+          end
+          break;
         end
         @(negedge clk);
-        s_axil_awvalid = 1'b0;
-        s_axil_wvalid = 1'b0;
-        if (!same_edge) begin
-          core_reset_cycles = length;
-          core_reset_active = 1'b1;
-        end
-        break;
       end
-      @(negedge clk);
       if (++waited > axi_timeout) begin
-        fail("command before the core reset not accepted");
+        fail($sformatf("%s: command before the core reset not accepted", what));
         break;
       end
     end
@@ -1995,11 +2020,46 @@ module axim_lpm_tb;
       if (s_axil_bvalid)
         break;
       if (++waited > axi_timeout) begin
-        fail("no response to the command before the core reset");
+        fail($sformatf("%s: no response to the command raised into the core reset", what));
         break;
       end
     end
+
+    // the gate closes at the edge after the first that samples rst_n low
+    expected = OKAY;
+    when = "in the cycle before the core reset";
+    if (mode == 1)
+      when = "at the first edge of the core reset";
+    if (mode == 3) begin
+      expected = SLVERR;
+      when = "at the second edge of the core reset";
+    end
+    if (s_axil_bresp != expected)
+      fail($sformatf("%s: command taken %s answered %0d, expected %0d", what, when, s_axil_bresp, expected));
     @(negedge clk);
+  endtask
+
+  // CMD write and STATUS read taken together at the first edge that samples rst_n high, a register edge
+  task automatic command_at_release(input string what);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] status;
+    wait (core_reset_cycles == 0);
+    @(before_reg_edge);
+    core_release_phase = 0;
+    fork
+      axi_write(REG_CMD, command_word(OP_SET_ENABLE, 0, 0, 0, 1'b0, 1'b1), 4'hF, write_response);
+      axi_read(REG_STATUS, status, read_response);
+    join
+    if (write_taken != core_release_cycle + 1 || read_taken != core_release_cycle + 1)
+      fail($sformatf("bench: %s: CMD and STATUS taken at edges %0d and %0d, aimed at the release edge %0d", what,
+                     write_taken, read_taken, core_release_cycle + 1));
+    if (write_response != SLVERR)
+      fail($sformatf("%s: command at the first edge after the core reset answered %0d, expected SLVERR", what,
+                     write_response));
+    if (read_response != OKAY || !status[0] || !status[1])
+      fail($sformatf("%s: STATUS at the first edge after the core reset reads %08h (response %0d), expected busy and init",
+                     what, status, read_response));
   endtask
 
   task automatic core_reset_checked(input int length, input int release_phase, input string what,
@@ -2015,7 +2075,7 @@ module axim_lpm_tb;
       core_reset_cycles = length;
       core_reset_active = 1'b1;
     end else begin
-      raise_into_reset(raise_word, length, raise_mode == 1);
+      raise_into_reset(raise_word, length, raise_mode, what);
     end
     if (length >= 16) begin
       logic [1:0] response;
@@ -2032,6 +2092,9 @@ module axim_lpm_tb;
       if (rst_n)
         fail($sformatf("%s: core reset ended before the checks inside it", what));
     end
+    // Phase 2 matches no reg_clk level, so the reset is held until the accesses are aimed at its release.
+    if (release_phase == 2)
+      command_at_release(what);
     wait (core_resets_done != done_before);
     $display("cycle %0d: released, %0d results came in the first two cycles of the reset", cycle,
              early_results - early_before);
@@ -2072,6 +2135,14 @@ module axim_lpm_tb;
     rebuild_tables(1'b0);
     wait_cycles(200);
 
+    // table write raised at the first edge of a reset, with accesses at the first edge after it
+    set_data({7'd0, table_data[0][root] ^ 57'h100});
+    core_reset_checked(24, 2, "reset at a raised table write", 1, command_word(OP_WRITE, 0, 0, root, 1'b0, 1'b0));
+    do_read(0, root, 1'b0);
+    do_read(0, root, 1'b1);
+    rebuild_tables(1'b0);
+    wait_cycles(200);
+
     // reset in mid-move
     set_parent(9'(move_parent[0]));
     start_command(OP_MOVE, move_stage[0], move_size[0], move_base[0], 1'b0, 1'b0);
@@ -2102,7 +2173,8 @@ module axim_lpm_tb;
     for (int length = 4; length <= 5; length++) begin
       traffic(MODE_FULL, MODE_FULL);
       wait_cycles(200);
-      core_reset_checked(length, length - 4, $sformatf("reset of %0d cycles", length), 0, 0);
+      core_reset_checked(length, length - 4, $sformatf("reset of %0d cycles", length), length == 5 ? 3 : 0,
+                         command_word(OP_SET_ENABLE, 0, 0, 0, 1'b0, 1'b1));
       do_set_enable(1'b1);
     end
     source_across_core_reset();
