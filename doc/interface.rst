@@ -336,12 +336,12 @@ these rules.
    * - ``2'b10``
      - SLVERR
      - A write to a read-only register. A write to CMD with ``s_axil_wstrb``
-       other than ``4'b1111``, while STATUS.busy is 1, or while ``rst_n`` is 0.
-       The write has no effect.
+       other than ``4'b1111``, or taken at an edge at which STATUS.busy or
+       STATUS.init reads 1. The write has no effect.
    * - ``2'b11``
      - DECERR
-     - A read or write of an unmapped address (0x034 to 0xFFF, and 0x030 to
-       0xFFF in release 1.1). A read returns 0 and a write has no effect.
+     - A read or write of an unmapped address (0x034 to 0xFFF). A read
+       returns 0 and a write has no effect.
 
 The registers are listed below. Register-domain registers are reset by
 ``reg_rst_n`` and core-domain registers by ``rst_n``. STATUS combines both.
@@ -438,7 +438,6 @@ The registers are listed below. Register-domain registers are reset by
      - core
      - 0
      - Lane and stage of the first uncorrectable lookup read, see below.
-       Release 1.2 and later.
 
 .. list-table:: CONFIG fields
    :header-rows: 1
@@ -556,11 +555,12 @@ reads 0 only after C.
        drain included), the engine's acknowledge and the free-map clear. It
        is 1 from the register cycle after a CMD write is accepted until the
        command has ended, its result is visible and the acknowledge has
-       dropped, and while init is 1.
+       dropped, and at every edge from T+2 to R+256 of a core reset (Resets).
    * - [1]
      - init
-     - The core is not ready: 1 during a core reset, from two cycles after
-       ``rst_n`` falls, and during the free-map clear of 256 cycles after it.
+     - The core is not ready. It reads 1 at every edge from T+1 to R+256 of a
+       core reset, which covers the reset and the free-map clear of 256
+       cycles after it (Resets).
    * - [2]
      - enable
      - Lookups are enabled. Reset to 0.
@@ -859,6 +859,20 @@ Resets
 Each domain can be reset alone. The outcome at the ports is given below. The
 state inside is described in *Axim-LPM specification*, Resets.
 
+The edges of a core reset are counted on ``clk``. T is the first edge that
+samples ``rst_n`` at 0, and R is the first edge after it that samples
+``rst_n`` at 1. The register file's command gate closes after T. A CMD write
+taken at T, where T is also a ``reg_clk`` edge and STATUS reads busy 0,
+therefore answers OKAY and raises the request. The engine is reset from T+1 and never acknowledges it,
+and the register domain drops the request at its next edge, so the command
+never runs, as for a command written in the cycle before the reset. A CMD
+write taken at any edge from T+1 to R+256 answers SLVERR, and STATUS.init
+reads 1 at those edges. STATUS.busy reads 1 from T+2 to R+256. The gate is
+still closed at R, because the core reset register holds 0 in that cycle and
+the free map starts its clear of 256 cycles there. A command can be accepted
+again from the first register edge after R+256, at which STATUS reads busy 0
+and init 0.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
@@ -872,11 +886,14 @@ state inside is described in *Axim-LPM specification*, Resets.
        may still appear in the first two cycles. Table accesses waiting for a
        slot and a running command are abandoned, though a stage can still
        make an access that it holds in the first four cycles. A write to CMD
-       answers SLVERR. Reads answer OKAY, and STATUS reads busy 1 and init 1.
+       taken at T answers as STATUS reads at T, and its command never runs.
+       One taken later answers SLVERR. Reads answer OKAY. STATUS reads init 1 from
+       T+1 and busy 1 from T+2.
      - Keys in the first two cycles are dropped. A key in the third cycle is
        looked up and misses, because enable is 0. The free map is cleared
-       while busy and init read 1, and a write to CMD answers SLVERR until
-       then. STATUS shows enable 0 and rebuild 1, the counters,
+       while busy and init read 1, up to R+256, and a write to CMD answers
+       SLVERR until then, at R as well. STATUS then shows result 0 (OK),
+       enable 0 and rebuild 1, the counters,
        ERROR_SOURCE, RESULT and RDATA are 0, and a command requested before
        the reset never runs. Software rebuilds the tables of both lanes and
        then writes SET_ENABLE with value 1.
@@ -1018,13 +1035,13 @@ bench are marked as such, and all others are runs of the top-level bench.
        the count at its own edge for one fixed delay from key to counter).
        Carries into bits 17 to 31 are not reached.
    * - Uncorrectable reads of several stages or both lanes arriving at
-       ERROR_SOURCE at one edge (release 1.2)
+       ERROR_SOURCE at one edge
      - The lowest lane, then the lowest stage, is captured, and more is set.
        With valid already 1, only more is set.
      - ``error_source`` (double errors in one entry of each of several stages,
        read by keys sent so that their events arrive at one edge, in one lane
        and in both, and again with valid already set).
-   * - CLEAR at the edge at which ERROR_SOURCE captures (release 1.2)
+   * - CLEAR at the edge at which ERROR_SOURCE captures
      - The event of that edge is captured into the cleared register and
        counted, so no event that the counter counts is missing from
        ERROR_SOURCE. The events of the edge before are dropped by both.
@@ -1032,7 +1049,7 @@ bench are marked as such, and all others are runs of the top-level bench.
        cycle: after the end of the CLEAR, valid is 1 exactly when the counter
        is above 0, and a capture of a key sent after the end shows its own
        lane and stage).
-   * - An ERROR_SOURCE read at the edge at which it captures (release 1.2)
+   * - An ERROR_SOURCE read at the edge at which it captures
      - The read returns the register as it stood before that edge, all fields
        from that one edge. The capture is seen by the next read.
      - ``error_source`` (reads at every register edge while single events
@@ -1066,14 +1083,34 @@ bench are marked as such, and all others are runs of the top-level bench.
      - Every run (each command's outcome is taken from the first STATUS
        read that shows busy 0). ``commands`` (the CMD and STATUS pairs
        above).
+   * - A CMD write at the first edge of a core reset (T, a ``reg_clk``
+       edge, STATUS.busy 0)
+     - OKAY. The request is raised, but the engine is reset from T+1 and
+       never acknowledges it, and the register domain drops it at its next
+       edge. The command never runs, and the tables, RESULT, RDATA and
+       STATUS after the clear show nothing of it.
+     - ``core_reset`` (an ALLOC taken at T, after which the first 256-entry
+       block is still at 0, and a WRITE of a root entry taken at T, read back
+       unchanged from both lanes after the clear).
+   * - A CMD write at the first register edge of a core reset that starts
+       between two register edges (T+1)
+     - SLVERR, without effect, because the gate is closed from T+1.
+     - ``core_reset`` (reset of 5 cycles, CMD taken at T+1).
+   * - A CMD write or a STATUS read at the first edge after a core reset
+       (R, a ``reg_clk`` edge)
+     - The write answers SLVERR without effect, and STATUS reads busy 1 and
+       init 1.
+     - ``core_reset`` (CMD and STATUS taken together at R, after a table
+       write raised at T).
    * - A CMD write during the free-map clear after a core reset
      - SLVERR, without effect. The clear has the free map to itself until
        STATUS.busy reads 0.
-     - ``core_reset`` (CMD in the first register cycle after each reset
-       and during the clear, then the first 256-entry block at 0).
-   * - ERROR_SOURCE and a core reset (release 1.2)
-     - Let T be the first edge at which ``rst_n`` is sampled 0. ERROR_SOURCE
-       and the counters are reset at edge T+1, and a read taken at T+1 can
+     - ``core_reset`` (CMD and STATUS in the first register cycle after each
+       reset and during the clear, with busy and init 1, then the first
+       256-entry block at 0).
+   * - ERROR_SOURCE and a core reset
+     - With T as in Resets, ERROR_SOURCE and the counters are reset at edge
+       T+1, and a read taken at T+1 can
        still return a capture of edge T, which the counter, reset at the same
        edge, never counts. Reads taken from T+2 until the reset ends, and in
        the first register cycle after it, return 0. With ``rst_n`` held for at
@@ -1085,7 +1122,7 @@ bench are marked as such, and all others are runs of the top-level bench.
        sent on both lanes, then a core reset in mid-traffic: ERROR_SOURCE read
        in the reset, in the first register cycle after it and after the first
        new event).
-   * - ERROR_SOURCE and a register reset (release 1.2)
+   * - ERROR_SOURCE and a register reset
      - ERROR_SOURCE is a core register. It captures during the register reset,
        and the first read after the reset returns its value as for any read.
      - ``reg_reset`` (a register reset while uncorrectable reads arrive: the
@@ -1106,8 +1143,8 @@ bench are marked as such, and all others are runs of the top-level bench.
        slot, so no access is seen to be made in those cycles.
    * - A core reset while a CMD write is waiting to start
      - The request is discarded and never runs.
-     - ``core_reset`` (a command raised at the edge where the reset starts
-       and one cycle before it).
+     - ``core_reset`` (a command raised at T and one cycle before it, each
+       answered OKAY).
    * - A register reset during a command
      - The command runs to its end on its own copy of the command word. Its
        write response can be lost. STATUS shows busy until the end, and then

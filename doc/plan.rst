@@ -397,8 +397,11 @@ Commands and node allocator
 ===========================
 
 The command engine in the core domain runs one command at a time and holds
-busy, the result code, RESULT, RDATA, enable, rebuild, the sticky bits and the
-counters. The register file reads them as levels.
+busy, the result code, RESULT, RDATA, enable, rebuild, the sticky bits, the
+counters and ERROR_SOURCE. The register file reads them as levels.
+ERROR_SOURCE takes the same uncorrectable events as the UNCORRECTABLE counter
+and keeps the lane and stage of the first one after a core reset or a CLEAR
+(*Axim-LPM interface*, Registers).
 
 A command crosses from the register domain as a level. The register domain
 holds the command word, data and parent address and raises a request. The core
@@ -410,15 +413,18 @@ clear and the request. Busy therefore stays 1 until the acknowledge has
 dropped. STATUS.init is 1 while the core is not ready, which is during a core
 reset and the free-map clear after it.
 
-A CMD write answers SLVERR and changes nothing while STATUS.busy is 1, so a
-command written while another waits for acknowledge, runs or drains, or while
-the free map is cleared, is refused at the bus and is never queued. The
-engine's busy and init follow ``rst_n`` two cycles late, because the engine
-and the allocator take it through the top's reset register, and they stay 1 to
-the end of the free-map clear. The register domain clears its request whenever
-init is 1. The clear writes one word a cycle and lasts 256 cycles. A request
-raised before a core reset is therefore discarded without ever being
-acknowledged, and it cannot run after the clear. A register reset clears
+A CMD write answers SLVERR and changes nothing while STATUS.busy or
+STATUS.init is 1, so a command written while another waits for acknowledge,
+runs or drains, or while the core is in reset or clears its free map, is
+refused at the bus and is never queued. The engine and the allocator take
+``rst_n`` through the top's core reset register, so they enter reset one edge
+after the port is first sampled low, and the allocator's clear keeps the
+engine busy and not ready from the edge after that to the end of the clear.
+STATUS.init is the inverse of the register file's command gate (Resets), and
+the register domain clears its request whenever init is 1. The clear writes
+one word a cycle and lasts 256 cycles. A request raised before a core reset,
+or at its first edge, is therefore discarded without ever being acknowledged,
+and it cannot run after the clear. A register reset clears
 the request and the command registers. A command that the core has already
 copied runs to its end, and one that it has not yet taken is discarded.
 
@@ -484,15 +490,30 @@ engine, the allocator and the maintenance master. ``core_reset_n`` feeds six
 more registers: ``ingress_reset_n`` for both ingress units,
 ``formatter_reset_n`` for both formatters, and one ``partition_reset_n`` for
 each partition, placed beside that partition's ``rst_n`` pin. Each partition
-registers its pin once more before use. No path from the port then crosses
-the spine or drives a large tree. The register file also takes the ``rst_n``
-port itself, so that a CMD write in the first cycle of a core reset answers
-SLVERR. The lane pipeline leaves reset two cycles after the port, and the
-reset still reaches every unit no later than the first key behind it. A key
-is taken from the third cycle after release on, and keys in the first two
-cycles are dropped. The table gives what a reset of one domain alone does
-inside the design. What is seen at the ports is given in *Axim-LPM
-interface*, Resets.
+registers its pin once more before use. No path from the port then crosses the
+spine or drives a large tree. The lane pipeline leaves reset two cycles after
+the port, and the reset still reaches every unit no later than the first key
+behind it. A key is taken from the third cycle after release on, and keys in
+the first two cycles are dropped.
+
+The register file's command gate is the AND of the engine's ready, which is 0
+during the free-map clear, and ``core_reset_n``, so it reads no port. Let T be
+the first ``clk`` edge that samples ``rst_n`` at 0 and R the first edge after
+it that samples ``rst_n`` at 1. The gate closes after T, in the cycle in which
+the engine enters reset. A CMD write taken at T on an idle engine answers OKAY
+and raises the request, the engine is reset from T+1 without taking it, and
+the register domain drops the request at its next edge. The command is
+therefore discarded as one written in the cycle before the reset would be. At
+R the gate is still closed, because ``core_reset_n`` holds 0 in that cycle and
+the allocator, reset at that edge, starts its clear. The clear holds ready at
+0 up to R+256, so a CMD write answers SLVERR at every edge from T+1 to R+256,
+and a command can be accepted again from the first register edge after R+256.
+Up to release 1.2 the gate also read the ``rst_n`` port, which refused a write
+at T, and the port's path through the gate was the top's worst setup path (RTL
+freeze).
+
+The table gives what a reset of one domain alone does inside the design.
+What is seen at the ports is given in *Axim-LPM interface*, Resets.
 
 .. list-table::
    :header-rows: 1
@@ -514,9 +535,10 @@ interface*, Resets.
      - Idle, done tracking cleared.
      - Runs on.
    * - Command engine
-     - Command abandoned. Busy and init 1 until the free-map clear ends.
-       Enable 0, rebuild 1, sticky bits, counters, result code, RESULT and
-       RDATA 0.
+     - Reset from T+1. A command running or requested is abandoned. Busy
+       and init 1 until the free-map clear ends.
+       Enable 0, rebuild 1, sticky bits, counters, ERROR_SOURCE, result
+       code, RESULT and RDATA 0.
      - Runs on, with its own copy of the command.
    * - Free map
      - All 256 words written to 0 after release, one per cycle, 256 cycles
@@ -526,7 +548,7 @@ interface*, Resets.
      - Cleared by the register domain while init is 1.
      - Cleared, with its acknowledge completing normally if it was raised.
    * - Register file and AXI slave
-     - Run on. CMD writes answer SLVERR while busy.
+     - Run on. CMD writes answer SLVERR from T+1 to R+256.
      - DATA_LO, DATA_HI, PARENT and CMD 0. Ready and valid outputs 0.
    * - Stage SRAMs
      - Contents kept but no longer trusted, so rebuild is set.
@@ -1081,13 +1103,14 @@ appears. On C8's routed top six buffers took ``scan_en`` of the east copies
 from 505.5 and 502.4 ps outside to 456.0 and 455.0 ps, against 496 ps (run
 E7).
 
-The register file's command gate reads ``rst_n`` itself (Resets), next to the
-core reset register at the west edge, which needs hold delay on the same net.
-At global route the register gets a buffer of its own on the port's net, and
-during every hold repair, at global route and in the ECO, the nets of the
-setup paths from ``rst_n`` into the register clock's registers take no hold
-buffer. The CMD word's data pins then get their hold buffers on the other
-inputs of their multiplexers.
+Hold is repaired on every net alike, at global route and in the ECO. Up to
+release 1.2 the register file's command gate read the ``rst_n`` port beside
+the core reset register, which needs hold delay on the same net, so the flow
+gave that register a buffer of its own on the port's net and kept hold
+buffers off the nets of the setup paths from ``rst_n`` into the register
+clock's registers. From release 2.0 the gate reads ``core_reset_n`` (Resets),
+``rst_n`` reaches one register of ``clk`` alone, and the flow has no such
+step.
 
 New and resized cells are legalized with every other cell locked. The nets
 whose pins changed or moved, the nets whose M2 or lower wires cross a moved
@@ -1108,88 +1131,22 @@ setup path is ``rst_n`` through the register file's gate. In the release
 build C9 (T17) it put 104 buffers before 100 pins by flat timing and
 sized up 6 buffers on the east copies' ``scan_en`` path, routed with
 no marker, and sign-off read setup +12.8 ps, on the same gate, and hold
-+18.2 ps.
++18.2 ps. Both worst paths ran through the gate of 1.1, which release 2.0
+changed (RTL freeze).
 
 Functional ECO of release 1.2
 =============================
 
-Release 1.2 adds the ERROR_SOURCE register (*Axim-LPM interface*,
-Registers) as a functional ECO of the routed top of 1.1. The RTL, the bench
-and the scripts of 1.1 stay as they are, so that ``make`` still builds the
-1.1 databases, and the change lives in ``eco/``: the RTL and bench patches,
-which ``make eco-sources`` applies to a copy under ``build/axim_lpm_eco/src``,
-and the scripts of the ECO stage. The partition's database, GDS and layout are
-not touched.
-
-The patched RTL goes through the top's own synthesis (``make eco-synth``).
-The registers that the change adds are those of that netlist with no
-namesake in the routed top, and the registers whose next state it alters are
-listed in ``eco/changed_registers``: seven bits of the register file's read
-data, its read response and its write response. Two command data registers,
-``u_cmd_engine.acc_data[58]`` and ``[63]``, are listed as well. Their RTL is
-unchanged, but they are check bits of the SECDED encoder, parity trees over
-more than 80 inputs that the new synthesis groups otherwise than 1.1's, and
-the equivalence prover cannot match two such trees (it left both undecided
-on run E8). Their cones are therefore taken from the patched netlist too.
-
-For each listed or new register the stage copies the fan-in cone from the
-patched netlist into the routed database, down to registers, ports and
-macros, which it finds there by name, and down to any net that the routed top
-already computes. Those nets are found by ``eco/cut_points.py``, which
-simulates both netlists on 512 random patterns and proves each candidate by
-exhaustive simulation over its inputs. Only candidates with at most 14 inputs
-are taken, so that the prover also settles them at once. A port is taken
-behind its input buffer. The old cones of the changed registers are removed
-as far as they fed nothing else. Equivalence against the patched netlist
-proves the result, so a missing entry in the list shows there.
-
-The new registers are scan flops of the synthesized size. Each takes the
-clock leaf and the scan enable net of the nearest register that the same
-clock port reaches through buffers alone, and all of them go into a top chain
-ahead of the nearest register of that chain, so scan stays full. New cells
-start at the mean place of the cells they meet, moved into the west strip
-from 10 um below the register file to 20 um above it. The fill cells are
-taken out first and the rows are filled again at the end. The new cells are
-legalized with every other cell locked, so that no cell of 1.1 moves. A net
-of 1.1 that feeds the change gets a buffer beside its driver for the new
-loads when it takes eight new loads or more, when they lie over 40 um away,
-or over 10 um away on a net with under 30 ps of setup slack, with a repeater
-every 80 um at most.
-
-New nets have no parasitics before routing, so each is given the wire
-capacitance of twice its bounding box, which is what the change's nets took
-when routed through the west strip on run E10. Slew and capacitance are then
-repaired, setup is repaired by sizing the change's cells alone, with every
-cell of 1.1 held at its size, and hold with 5 ps of margin. The nets that
-changed, those crossing a new cell on M1 or V1, those crossing on M2 a new cell
-that has M2 shapes of its own, and those that end on a pin at a line of the
-routing grid are routed again with the rest of the routing kept
-(``eco/common.tcl``). An M2 wire over a cell with pins on M1 alone is left as
-it is, as the router leaves it over any placed cell.
-
-A second round (``make eco-repair``) extracts the routed change and repairs
-setup with 20 ps of margin, first by sizing and threshold swaps of the
-change's cells alone, then by threshold swaps of any cell on a failing path.
-A swap keeps the cell's outline and pins, since the flavors of a cell differ
-only in the threshold layer, so a cell of 1.1 keeps its place and its wires.
-The round then repairs hold, legalizes and routes again in the same way.
-
-Between the hold repair and the routing, a second hold repair holds the top
-to the partition's output budgets. The per-context check asks more of the top
-than its own hold check does, because a budget's minimum output delay lets the
-output change earlier than the view's arc. ``eco/budget_arcs.tcl`` times the
-partition alone at FF in each mode and writes, for every output, the earliest
-time after the clock pin that its minimum delay allows, counted from the
-register that the per-context check takes as the copy's reference. The repair
-session gives each output arc of the four copies the earlier of the two
-modes' times, scaled by the early derate that the top applies to it, repairs
-hold with 2 ps of margin and then removes the arcs again.
-
-The final session extracts the parasitics and writes the database and DEF, from
-which the GDS is streamed as for 1.1.
-
-The ECO stage reads the partition's corrected timing views of release 1.2
-(Partition views, below), and so do its sign-off, flat timing and hand-off.
+Release 1.2 added the ERROR_SOURCE register (*Axim-LPM interface*,
+Registers) as a functional ECO on the routed top of 1.1. The RTL, bench and
+scripts of 1.1 stayed as they were, the change was carried as RTL and bench
+patches that the build applied to a copy, and the ECO stage copied the cones
+of the changed registers from the patched netlist into the routed top, with
+the partition untouched. Its scripts and its sign-off configuration stay at
+tag ``v1.2``, and its runs are recorded in *The functional ECO of release
+1.2*. The ECO was the first build to read the partition's corrected timing
+views (Partition views). From release 2.0 on, ERROR_SOURCE is part of the RTL
+and the bench, and it is built with the rest of the top.
 
 Partition views
 ===============
@@ -1528,15 +1485,17 @@ the top, 100 % and 100 % at the partition) were made on it. A later change to
 commit and in the review table. From the freeze on, CI also runs coverage at
 both levels.
 
-One change was made after the freeze, and a second was withdrawn. T9's setup report and flat timing
-showed ``rst_n`` reaching the ingress through 151 ps of spine buffering and
-reaching the east partitions 599.7 ps after the clock, against a budget of
-533.3 ps. The core reset is now registered at the west edge and again beside
-the ingress units, the formatters and each partition pin (Resets). The lane pipeline
-leaves reset two cycles later than before, so keys are taken from the third
-cycle after release, and results may still appear in the first two cycles of
-a core reset. The interface, the reset table and the bench were changed with
-it. The reference model has no reset timing and is unchanged.
+One change was made after the freeze, and a second was withdrawn. Release 2.0
+made two more, described at the end of this section. T9's setup report and
+flat timing showed ``rst_n`` reaching the ingress through 151 ps of spine
+buffering and reaching the east partitions 599.7 ps after the clock, against a
+budget of 533.3 ps. The core reset is now registered at the west edge and
+again beside the ingress units, the formatters and each partition pin
+(Resets). The lane pipeline leaves reset two cycles later than before, so keys
+are taken from the third cycle after release, and results may still appear in
+the first two cycles of a core reset. The interface, the reset table and the
+bench were changed with it. The reference model has no reset timing and is
+unchanged.
 
 The second came from T13's setup report of release 1.0, which read -8.3 ps
 from the maintenance master's event register ``uncorrectable_events[22]``,
@@ -1549,8 +1508,48 @@ extra count logic into the west mouth of the spine, beside the maintenance
 bus, and the top's global route ended with 180 overflows there (GRT-0116),
 where the same floorplan with the frozen engine has none. The change was
 therefore withdrawn, and the engine is as frozen. The path is met through
-the flow instead: with the top's ECO stage in the chain and the reset gate
-kept from hold repair, T13's tree reads setup +27.8 ps at sign-off (E5). The
+the flow instead: with the top's ECO stage in the chain, T13's tree read
+setup +27.8 ps at sign-off (E5), in a flow that then kept the reset gate's
+nets from hold repair, a step that release 2.0 removed (below). The
 bench keeps the cases that the change brought, in which four or more stages
 of one partition count in the same cycle on each counter, and they pass on
 the frozen engine.
+
+Release 2.0 first took the RTL and bench patches of release 1.2 into
+``rtl/`` and ``tb/``, so that ERROR_SOURCE is built with the rest of the top
+(Functional ECO of release 1.2). That commit (``8245237``) changed nothing
+else in either folder, and both then equal, file by file, the copy that the
+patches of tag ``v1.2`` give when applied to its own ``rtl/`` and ``tb/``.
+
+The second change (``001f21e``) came from the top's setup reports. The worst
+setup path at sign-off ran from the ``rst_n`` port through the register
+file's command gate to ``u_axil_regs.cmd_word``, and its margin followed
+placement:
+
+.. list-table:: The top's worst setup at sign-off
+   :header-rows: 1
+
+   * - Run
+     - Build
+     - Setup
+   * - T17 (C9)
+     - release 1.1
+     - +12.8 ps, ``rst_n`` to ``u_axil_regs.cmd_word``
+   * - C14
+     - release 1.2, ECO'd top
+     - +9.2 ps, ``rst_n`` to ``u_axil_regs.cmd_word[16]``
+   * - C10
+     - clean rebuild of ``0a90f27`` (release 1.1)
+     - +30.3 ps. The flow's report on this top (E8) read +29.1 ps from
+       ``rst_n`` to ``u_axil_regs.cmd_word[17]``.
+
+The gate now takes the core reset from ``core_reset_n`` in place of the
+port (Resets), so ``rst_n`` reaches one register of ``clk`` beside its pin
+and no register of ``reg_clk``. The flow's handling of the gate, a buffer
+for the core reset register and hold repair kept off the gate's nets at
+global route and in the ECO, was removed with it. At the ports, the only
+change is a CMD write taken at the first edge of a core reset, which now
+answers OKAY and is discarded where it answered SLVERR, and STATUS.init,
+which rises one edge later. The interface, the review table and the bench
+were changed with it. The reference model has no reset timing and is
+unchanged.
