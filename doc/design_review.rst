@@ -246,11 +246,13 @@ and R16 in the routed top at six. The specification now settles each of them.
      - A CMD write while a request waits, a command runs or drains, or the map
        is cleared answers SLVERR without effect. The request is cleared while
        the core reports init, so one raised before a core reset never runs.
-       The register file sees ``rst_n`` itself as well as the engine's
-       registered reset, so a CMD written in the first cycle of a core reset
-       also answers SLVERR.
+       The command gate closes with the engine's reset register, so a CMD
+       write taken at the first edge of a core reset answers OKAY and is
+       discarded as one written a cycle earlier, and a later one answers
+       SLVERR (release 2.0, RC1).
      - commands (CMD during a move), core_reset (a command raised at the
-       edge where the reset starts and one cycle before it)
+       first edge of the reset and one cycle before it, a table write
+       raised at the first edge and read back unchanged)
    * - R15
      - ``rst_n`` fanned out without a register from the west-edge port to the
        ingress and across up to 220 um of spine to the four partition pins.
@@ -266,9 +268,10 @@ and R16 in the routed top at six. The specification now settles each of them.
        results in the first three cycles of a reset). Sign-off of the routed
        top T13 (release 1.0): no path from the port across the spine, and
        ``rst_n`` through the register file's gate at -6.7 ps, where hold
-       buffers of the core reset register sat on the same net. The flow now
-       gives that register its own branch and keeps the gate's nets from
-       hold repair, and E5 reads the gate at +27.8 ps. Flat timing of C5
+       buffers of the core reset register sat on the same net. The flow then
+       gave that register its own branch and kept the gate's nets from hold
+       repair, and E5 read the gate at +27.8 ps. Release 2.0 takes the port
+       out of the gate and that step out of the flow (RC1). Flat timing of C5
        reads 84.7 to 139.4 ps outside at the partitions' ``rst_n`` pins
        (``runs/flat_c5.rst``). In the clean rebuild C7, T15's sign-off
        reads the gate at +30.9 ps, its worst setup path, and flat timing
@@ -289,8 +292,8 @@ and R16 in the routed top at six. The specification now settles each of them.
        four counts added in the counter's cycle, was tried and withdrawn:
        in C6 its logic crowded the spine's west mouth and the top's global
        route ended with 180 overflows (GRT-0116). The engine stays as
-       frozen, and the path is met by the flow's ECO stage and by keeping
-       the reset gate from hold repair.
+       frozen, and the path is met by the flow's ECO stage (with the reset
+       gate then kept from hold repair, a step that release 2.0 removed).
      - errors (counter reads under events, CLEAR under events, events of
        four or more stages of a partition in one cycle), ecc. E5 on T13's
        tree: setup +27.8 ps at sign-off, the counter path among those met.
@@ -407,6 +410,37 @@ each fix, and the runs named are those of the patched bench.
      - low
      - The fields are given in terms of S, and codes 2S to 15 never occur.
      - error_source (field encoding)
+
+Release 2.0 change
+==================
+
+The command gate change of release 2.0 came from the top's setup reports,
+not from a review of the plan. Its case is kept here, as for every change to
+the RTL after its freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 29 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RC1
+     - The register file's command gate read the ``rst_n`` port beside the
+       core reset register, and the port's path through it to
+       ``u_axil_regs.cmd_word`` was the top's worst setup path at sign-off,
+       +12.8 ps in T17 and +9.2 ps in C14, and it moved with placement.
+     - medium
+     - The gate reads ``core_reset_n`` alone, with the engine's ready. A CMD
+       write taken at the first edge of a core reset then answers OKAY, and
+       its request is dropped before the engine, reset from the next edge,
+       can take it. The gate stays closed at the first edge after the reset
+       and through the free-map clear.
+     - core_reset (ALLOC and table write taken at the first edge, CMD at the
+       second edge of a reset that starts between register edges, CMD and
+       STATUS at the first edge after the reset)
 
 Protocol model cases
 ====================

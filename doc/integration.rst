@@ -169,12 +169,15 @@ transfer while the logic behind it is in reset.
        keys may still appear in the first two cycles of the reset.
      - Not affected.
    * - ``s_axil_*``, every access but a CMD write
-     - Taken throughout. Reads answer OKAY, and STATUS reads busy 1 and init
-       1.
+     - Taken throughout. Reads answer OKAY. STATUS reads init 1 from the
+       second ``clk`` edge of the reset and busy 1 from the third.
      - Ready and valid outputs are 0 during the reset. An access in the first
        ``reg_clk`` cycle after release is taken.
    * - CMD write
-     - SLVERR during the reset and until STATUS.busy reads 0 at the end of the
+     - A write taken at the first ``clk`` edge that samples ``rst_n`` at 0
+       answers as STATUS.busy reads at that edge, and its command never
+       runs. From the next edge, SLVERR
+       during the reset and until STATUS.busy reads 0 at the end of the
        free-map clear. The first write after that is taken.
      - Taken in the first cycle after release, unless STATUS.busy is 1 (a
        command that had started still runs).

@@ -84,6 +84,8 @@ The contents are those of 1.0, built again, with these changes in the flow:
 
 - The register file's command gate, which reads ``rst_n`` beside the core
   reset register, is kept from hold repair at global route and in the ECO.
+  Release 2.0 takes ``rst_n`` out of the gate and this step out of the flow
+  (*Axim-LPM specification*, RTL freeze).
 - The ECO stage is in the chain at both levels. At the top it repairs by
   flat timing, in the top only, the hold of paths across a partition's
   edge and of key inputs, the outputs below their hold minimum and the
