@@ -49,7 +49,8 @@
       "+test=errors +set=basic +verilator+error+limit+100",
       "+test=walks +set=basic +verilator+error+limit+100",
       "+test=banks +set=basic +verilator+error+limit+100",
-      "+test=ecc +set=basic +verilator+error+limit+100"
+      "+test=ecc +set=basic +verilator+error+limit+100",
+      "+test=error_source +set=basic +verilator+error+limit+100"
     ],
     "instance": "dut.u_lane0_west"
   },
