@@ -411,19 +411,6 @@ each fix, and the runs named are those of the patched bench.
      - The fields are given in terms of S, and codes 2S to 15 never occur.
      - error_source (field encoding)
 
-
-The spare-cell plan of release 2.0 was reviewed on its own, with only the
-requirements, its section of the specification and the integration notes, by
-working two metal-only fixes through it: one bit of the register file's read
-data changed in function, and one gate added on a stage's index path in the
-partition. Both fixes can be made in metal with the plan's groups, the first
-with an XOR2x1 or an AO22x1 and an INVx2 within 16.5 um of the register file
-(about 61 to 68 ps at SS with the derate), the second with a NAND2x1 or an
-AO22x1 and an INVx2 ahead of the address driver (about 50 to 62 ps), each
-routed on the level's own signal layers with V1 onto the cells' M1 pins. The
-figures are the review's estimates from the Liberty tables, not runs. The
-cases below failed against the first version of the plan.
-=======
 Release 2.0 change
 ==================
 
@@ -456,7 +443,20 @@ the RTL after its freeze.
        STATUS at the first edge after the reset)
 
 Spare cells
-====
+===========
+
+The spare-cell plan of release 2.0 was reviewed on its own, with only the
+requirements, its section of the specification and the integration notes, by
+working two metal-only fixes through it: one bit of the register file's read
+data changed in function, and one gate added on a stage's index path in the
+partition. Both fixes can be made in metal with the plan's groups, the first
+with an XOR2x1 or an AO22x1 and an INVx2 within 16.5 um of the register file
+(about 61 to 68 ps at SS with the derate), the second with a NAND2x1 or an
+AO22x1 and an INVx2 ahead of the address driver (about 50 to 62 ps), each
+routed on the level's own signal layers with V1 onto the cells' M1 pins. The
+figures are the review's estimates from the Liberty tables, not runs. The
+cases below failed against the first version of the plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 9 29 16
