@@ -2,6 +2,7 @@ set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "placement"}]
 read_db [dict get {
   placement build/axim_lpm/4_place.odb
   route build/axim_lpm/final.odb
+  spares build/axim_lpm/final.odb
 } $image]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,6 +19,13 @@ if {$image eq "placement"} {
     select -name $pattern -type Inst -highlight $color
     incr color
   }
+} elseif {$image eq "spares"} {
+  # spare groups over the placed cells, without wires
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  select -name spare_* -type Inst -highlight 0
 } else {
   # signal routing, without the supply mesh and the fill
   gui::set_display_controls "Nets/Power" visible false

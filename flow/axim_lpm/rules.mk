@@ -29,9 +29,9 @@ TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/asap7/axim_lpm/base
 
 .PHONY: top axim_lpm-synth axim_lpm-floorplan axim_lpm-pdn axim_lpm-place axim_lpm-image axim_lpm-cts \
   axim_lpm-grt axim_lpm-route axim_lpm-extract axim_lpm-eco-flat axim_lpm-eco axim_lpm-final axim_lpm-gds \
-  axim_lpm-route-image axim_lpm-bumps
+  axim_lpm-route-image axim_lpm-spare-image axim_lpm-bumps
 
-top: axim_lpm-gds axim_lpm-route-image axim_lpm-bumps
+top: axim_lpm-gds axim_lpm-route-image axim_lpm-spare-image axim_lpm-bumps
 
 axim_lpm-synth:
 	@mkdir -p $(TOP_BUILD)/logs
@@ -157,6 +157,10 @@ axim_lpm-gds: axim_lpm-final
 	    -rd in_files='$(TOP_GDS)' -rd block_files=$(CURDIR)/$(TOP_PARTITION_GDS) -rd out_file=$(TOP_BUILD)/final.gds \
 	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -r $(TOP_FLOW)/stream.py \
 	    > $(TOP_BUILD)/logs/9_gds.log 2>&1"
+
+axim_lpm-spare-image: axim_lpm-final
+	$(STAGE) $(TOP_BUILD)/stamps/spare_image $(TOP_BUILD)/final.odb $(TOP_FLOW)/image.tcl -- \
+	  env IMAGE=spares QT_QPA_PLATFORM=offscreen $(call TOP_OPENROAD,image_spares) -gui $(TOP_FLOW)/image.tcl
 
 axim_lpm-route-image: axim_lpm-final
 	$(STAGE) $(TOP_BUILD)/stamps/route_image $(TOP_BUILD)/final.odb $(TOP_FLOW)/image.tcl -- \

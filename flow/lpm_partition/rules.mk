@@ -22,9 +22,9 @@ PARTITION_ORFS_RESULTS := $(PARTITION_BUILD)/orfs/results/asap7/lpm_partition/ba
 .PHONY: partition lpm_partition-synth lpm_partition-floorplan lpm_partition-pdn \
   lpm_partition-global lpm_partition-place lpm_partition-cts lpm_partition-grt \
   lpm_partition-route lpm_partition-extract lpm_partition-eco lpm_partition-fill lpm_partition-gds \
-  lpm_partition-views lpm_partition-ci lpm_partition-check lpm_partition-images lpm_partition-route-image
+  lpm_partition-views lpm_partition-ci lpm_partition-check lpm_partition-images lpm_partition-route-image lpm_partition-spare-image
 
-partition: lpm_partition-gds lpm_partition-views lpm_partition-route-image
+partition: lpm_partition-gds lpm_partition-views lpm_partition-route-image lpm_partition-spare-image
 
 $(PARTITION_BUILD)/logs:
 	mkdir -p $@
@@ -123,6 +123,10 @@ lpm_partition-views: lpm_partition-fill | $(PARTITION_BUILD)/logs
 lpm_partition-route-image: lpm_partition-fill | $(PARTITION_BUILD)/logs
 	$(STAGE) $(PARTITION_BUILD)/stamps/route_image $(PARTITION_BUILD)/final.odb $(PARTITION_FLOW)/images.tcl -- \
 	  env IMAGE=route QT_QPA_PLATFORM=offscreen $(call PARTITION_OPENROAD,image_route) -gui $(PARTITION_FLOW)/images.tcl
+
+lpm_partition-spare-image: lpm_partition-fill | $(PARTITION_BUILD)/logs
+	$(STAGE) $(PARTITION_BUILD)/stamps/spare_image $(PARTITION_BUILD)/final.odb $(PARTITION_FLOW)/images.tcl -- \
+	  env IMAGE=spares QT_QPA_PLATFORM=offscreen $(call PARTITION_OPENROAD,image_spares) -gui $(PARTITION_FLOW)/images.tcl
 
 # CI: the flow through global placement, held to its constraints, macros, supplies and floorplan
 lpm_partition-ci: lpm_partition-global | $(PARTITION_BUILD)/logs
