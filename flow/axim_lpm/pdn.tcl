@@ -21,6 +21,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "lpm_partition"} {
     lappend partition_x [microns [[$inst getBBox] xMin]]
+    lappend partition_tops [[$inst getBBox] yMax]
+    lappend partition_bottoms [[$inst getBBox] yMin]
     set partition_width [microns [$master getWidth]]
   } elseif {[$master getName] eq "fakeram7_256x32"} {
     set memory_box [$inst getBBox]
@@ -153,6 +155,70 @@ foreach x [list $memory_x $beside_memory_x $channel_x $east_strip_x] {
 puts [format "pdn: M7 pairs at %.3f, %.3f, %.3f and %.3f um" [expr {$memory_x - $pair / 2}] \
   [expr {$beside_memory_x - $pair / 2}] [expr {$channel_x - $pair / 2}] [expr {$east_strip_x - $pair / 2}]]
 
+# VSS straps across the spine
+# Over a partition VSS has 12 M7 straps to VDD's 18, so along the spine its
+# stacks stand up to 21.6 um apart, and two clock buffers on one VSS rail in
+# such a gap took most of the top's drop share. Every VSS gap wider than the
+# widest VDD gap gets a VSS strap across the spine, over the partition's VSS
+# M5 strap nearest its middle that is clear of the VDD straps, since no spine
+# pin of the partition lies over its M5 straps.
+set power_local [lsort -real [dict get $partition_straps VDD]]
+set ground_local [lsort -real [dict get $partition_straps VSS]]
+set widest_power 0.0
+foreach west [lrange $power_local 0 end-1] east [lrange $power_local 1 end] {
+  set widest_power [expr {max($widest_power, $east - $west)}]
+}
+set spine_local {}
+foreach west [lrange $ground_local 0 end-1] east [lrange $ground_local 1 end] {
+  if {round(($east - $west - $widest_power) * $dbu) <= 0} {
+    continue
+  }
+  set middle [expr {($west + $east) / 2}]
+  set best {}
+  foreach x [lsort -real -unique [dict get $m5_x VSS]] {
+    if {$x <= $west || $x >= $east} {
+      continue
+    }
+    set clear 1
+    foreach power $power_local {
+      if {abs($power - $x) < $strap_width + $strap_spacing} {
+        set clear 0
+      }
+    }
+    if {$clear && ($best eq "" || abs($x - $middle) < abs($best - $middle))} {
+      set best $x
+    }
+  }
+  if {$best eq ""} {
+    error "pdn: no VSS M5 strap clear of VDD between [expr {$west - $partition_x0}] and [expr {$east - $partition_x0}] um"
+  }
+  lappend spine_local $best
+}
+
+# Each is a full-height strap of the core grid, cut to the spine by M7
+# blockages over both rows, which go again once the grid is built. Its stacks
+# are then pdngen's own, with the M5 and M6 fill between the via levels that
+# copied stacks lacked (the deck's M5 and M6 bend rule).
+set spine_y0 [tcl::mathfunc::min {*}$partition_tops]
+set spine_y1 [tcl::mathfunc::max {*}$partition_bottoms]
+set die [$block getDieArea]
+set m7 [[ord::get_db_tech] findLayer M7]
+set half [expr {round($strap_width * $dbu / 2)}]
+set spine_blockages {}
+foreach x [list $west_x $east_x] {
+  foreach local_x $spine_local {
+    set centre [expr {$x + $local_x - $partition_x0}]
+    add_pdn_stripe -grid core -layer M7 -width $strap_width -nets VSS -pitch $partition_width \
+      -offset [expr {$centre - $core_x0}] -number_of_straps 1
+    set centre [expr {round($centre * $dbu)}]
+    lappend spine_blockages \
+      [odb::dbObstruction_create $block $m7 [expr {$centre - $half}] [$die yMin] [expr {$centre + $half}] $spine_y0] \
+      [odb::dbObstruction_create $block $m7 [expr {$centre - $half}] $spine_y1 [expr {$centre + $half}] [$die yMax]]
+  }
+}
+puts [format "pdn: VSS straps across the spine at %s um from each partition's origin" \
+  [join [lmap local_x $spine_local {format %.3f [expr {$local_x - $partition_x0}]}] ", "]]
+
 # Mesh straps at the deck's maximum width and 8 um apart a net. With 1.6 um
 # straps every 10 um, most of the top's drop share was spent in the mesh
 # around each bump.
@@ -181,6 +247,47 @@ add_pdn_connect -grid memory -layers {M5 M6}
 add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+foreach blockage $spine_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# stacks along the spine
+set spine_x0 [expr {round($west_x * $dbu)}]
+set spine_x1 [expr {round(($east_x + $partition_width) * $dbu)}]
+foreach net_name {VDD VSS} {
+  set stacks {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      if {[[[$box getBlockVia] getBottomLayer] getName] ne "M2"} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y > $spine_y0 && $y < $spine_y1 && $x >= $spine_x0 && $x <= $spine_x1} {
+        lappend stacks $x
+      }
+    }
+  }
+  set stacks [lsort -integer -unique $stacks]
+  set widest 0
+  set widest_x 0
+  foreach west [lrange $stacks 0 end-1] east [lrange $stacks 1 end] {
+    if {$east - $west > $widest} {
+      set widest [expr {$east - $west}]
+      set widest_x $west
+    }
+  }
+  dict set spine_gap $net_name $widest
+  puts [format "pdn: %s %d stack columns along the spine, widest gap %.3f um from x = %.3f um" \
+    $net_name [llength $stacks] [microns $widest] [microns $widest_x]]
+}
+if {[dict get $spine_gap VSS] > [dict get $spine_gap VDD]} {
+  error "pdn: VSS stacks along the spine stand further apart than VDD's"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
