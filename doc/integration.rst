@@ -369,6 +369,12 @@ points.
      - 184.986, 201.186
      - 195.498
 
+Between the two rows the top adds a VSS M7 strap across the spine channel at
+17.298, 49.698, 82.098 and 190.098 um from each partition's origin, eight in
+all. These straps end over the outermost spine rails, at least 1.25 um short
+of either row, so they take no M7 track over a partition and add no feed
+point to it.
+
 Static IR drop is limited to 3 % of 0.63 V at SS, shared as 0.75 % for the
 partition (its landing points to its cells and SRAM pins) and 2.25 % for the
 top (the bumps to the landing points and the top's cells), since the drops of
@@ -402,8 +408,8 @@ partition's own run drew there.
      - 8.45 %
      - T17, each partition at one node
 
-All four figures come from the clean rebuild C9, whose top grid has no VSS
-stubs across the spine channel (*Axim-LPM specification*, Power). The
+All four figures come from the clean rebuild C9, whose top grid had no VSS
+straps across the spine channel (*Axim-LPM specification*, Power). The
 project's split check (``make check-ir-split``) read both levels from that
 one build and passed.
 

@@ -826,16 +826,31 @@ origin in all four places, since R0 and MX keep x. Their positions are given
 in *Axim-LPM integration notes*, Power. In the strips and the west-east channel,
 whose rows the partitions' straps miss, one M7 pair runs down the middle of
 the east strip and of the channel, and two down the west strip, over the
-free-map SRAM and over the rows beside it. Along the spine the partitions'
-VSS straps leave gaps of up to 21.6 um. M7 stubs across the spine channel in
-those gaps (I3) were built once, in C7, and their copied via stacks broke the
-deck's rule that M5 and M6 may not bend (196 markers each, all at the stubs),
-so the grid has none. The M7 straps reach the M2 rails
-through via stacks and the partitions' M6 straps through via arrays. The
-free-map SRAM has a grid of its own, M5 straps over its M4 supply pins and M6
-straps up to its M7 pair. Every M2 rail must carry a via up, and the grid
-stage stops when one does not, because the tool's own grid check passes a
-rail segment that no strap reaches.
+free-map SRAM and over the rows beside it.
+
+Along the spine the partitions' VSS straps alone leave up to 21.6 um between
+VSS stacks, where VDD's stand at most 16.2 um apart, and two clock buffers on
+one VSS rail in such a gap made the top's VSS hot spot (C10). Every VSS gap
+wider than the widest VDD gap therefore gets a VSS M7 strap across the spine
+channel, four for each partition column, at the same offsets from the
+partition's origin as listed in *Axim-LPM integration notes*, Power. Each
+stands over the partition's VSS M5 strap nearest the middle of its gap that is
+clear of the VDD straps, because no spine pin of the partition lies over an M5
+strap. These straps run only over the spine rails and add no feed point to a
+partition. pdngen builds them as full-height core straps cut to the spine by
+M7 blockages over both rows, and the blockages are removed once the grid is
+built. Their stacks are thus pdngen's own, with the M5 and M6 fill that it
+puts between the via levels. The stubs of I3 copied the vias of the
+neighbouring stacks without that fill, and in C7 they broke the deck's rule
+that M5 and M6 may not bend (196 markers each, all at the stubs). The grid
+stage stops when the widest VSS gap between stacks along the spine exceeds the
+widest VDD gap.
+
+The M7 straps reach the M2 rails through via stacks and the partitions' M6
+straps through via arrays. The free-map SRAM has a grid of its own, M5 straps
+over its M4 supply pins and M6 straps up to its M7 pair. Every M2 rail must
+carry a via up, and the grid stage stops when one does not, because the tool's
+own grid check passes a rail segment that no strap reaches.
 
 Static IR drop is limited to 3 % of 0.63 V, 18.9 mV, and the drops of the two
 levels add. The partition takes 0.75 % (4.73 mV) from its M6 landing points to
@@ -865,7 +880,7 @@ straps of its own net under the pad. ``scripts/bump_sources.tcl`` writes these
 points from the top's grid into ``signoff/axim_lpm.bumps.toml``, and
 ``make axim_lpm-bumps`` fails when the committed file differs from the grid.
 
-In the clean rebuild C9, whose top grid has no stubs across the spine, P20
+In the clean rebuild C9, whose top grid had no VSS straps across the spine, P20
 reads 0.633 % on VDD and 0.585 % on VSS, and the stand-in on T17 with P20's
 currents reads 1.56 % and 1.96 %, which add to 2.19 % and 2.55 % (both
 from one build). C7, with the stubs, read 1.52 % and 1.97 % at the top.

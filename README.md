@@ -127,7 +127,7 @@ Open (`signoff/pending` holds each item with its figure and cause):
 - Top IR drop and `M4.W.3` DRC markers, faults of the command, at both tops (1.1 and the ECO'd top of 1.2): sign-off sets each partition's current at one node (6.26 % and 8.45 %), and the deck sees the SRAMs' M4 pins without their layout (4,745 markers at 1.1's top and 4,776 at 1.2's, all on those pins). `make check-ir-hier` and `make check-drc-nested` stand in, and both pass. The release bars allow nothing open, so the top's release run fails on these two.
 - The command engine's per-partition event counts (review row R16) were tried and withdrawn: in C6 their logic crowded the spine's west mouth and the top's global route overflowed (`runs/rebuild4.rst`).
 - The partition's fast view of 1.1 gives clock-to-output arcs 16.5 to 22.5 ps above its own earliest path at FF (C10). The top of 1.1 keeps that view, and its hold margin covers it: every flat hold path into or out of a partition meets in C9, by at least 24.7 ps at FF. The views of release 1.2 are corrected.
-- The top's VSS hot spot at `clkbuf_3_3_0_clk_regs` (2.13 % by the stand-in in C10, 1.96 % in C9, against the 2.25 % share) comes from a 21.6 um stretch of the spine channel with no VSS stack to M7, where two BUFx12f clock buffers share one rail. A VSS strap segment there read 1.89 % at the top's worst point in a scratch copy. It is not applied, since it changes the grid of 1.1 and the ECO'd top of 1.2 stays within the share (1.61 % VDD, 1.96 % VSS by the stand-in, C14).
+- The top's VSS hot spot at `clkbuf_3_3_0_clk_regs` (2.13 % by the stand-in in C10, 1.96 % in C9, against the 2.25 % share) comes from a 21.6 um stretch of the spine channel with no VSS stack to M7, where two BUFx12f clock buffers share one rail. A VSS strap segment there read 1.89 % at the top's worst point in a scratch copy. Releases 1.1 and 1.2 keep their grid, since the ECO'd top of 1.2 stays within the share (1.61 % VDD, 1.96 % VSS by the stand-in, C14). The grid of 2.0 adds a VSS M7 strap across the spine in every such gap, built by pdngen (run I4), and its drop by the stand-in comes with the first full 2.0 build.
 - Four control mutants in the stage logic survive the top's bench (80 % of control against the 70 % bar). Each changes a lane flag that no port of the top reads, so no top-level test can catch them; the partition's bench catches all 20 of its control draw (record B5 in runs/bench.rst, a simulation argument, not a proof).
 - The top's worst setup path, `rst_n` through the register file's command gate, meets by +12.8 ps at sign-off in 1.1 and +9.2 ps in 1.2 (to `u_axil_regs.cmd_word[16]`), less than C7's +30.9 ps; it depends on placement.
 
