@@ -698,6 +698,18 @@ reached or the figure was not measured.
      - 0
      - 1,941.0
      - `The functional ECO of release 1.2 <eco12.rst>`_
+   * - I4
+     - axim_lpm
+     - grid, placement and clock tree (hold repair comes at global route) of
+       the 2.0 head on the partition of ``v1.2``, with VSS straps across the
+       spine
+     - -24.5
+     - -152.1
+     - -82.7
+     - ``-``
+     - no new class in the eight strap windows
+     - 1,517.1 own cells
+     - `VSS straps across the spine <top_grid2.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and
