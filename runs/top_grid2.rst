@@ -130,6 +130,7 @@ Routing, timing and sign-off were not run on the new grid, and neither was the
 stand-in (``make check-ir-hier``), which needs sign-off's power run of a routed
 top. The new straps take eight M7 tracks in the spine and add the same pads
 on the VSS rails as the stacks beside them. Their effect on the router is not
-known. The deck was run on the windows only: on the whole pdn-stage GDS and on
-a window of the whole spine it stopped twice, in the background, without a
-report. The top's drop from this change comes from the first full 2.0 build.
+known. The deck finished on the windows only. Its runs on the whole pdn-stage
+GDS (grid and taps, partitions empty) and on one window over the whole spine
+had not finished after more than an hour and were stopped. The top's drop
+from this change comes from the first full 2.0 build.
