@@ -2,6 +2,39 @@
 Axim-LPM release notes
 ======================
 
+Release 2.0
+===========
+
+Release 2.0 is a new base, built from the RTL up, on which a later fix can be
+made in the metal layers alone. Seen at the ports, it changes one edge of the
+command gate and nothing else. The targets and limits are those of 1.1 and
+1.2.
+
+- ERROR_SOURCE is part of the RTL and the bench (release 1.2's patches,
+  taken file by file), and an ordinary register of the register map.
+- The register file's command gate reads the core reset register
+  ``core_reset_n`` in place of the ``rst_n`` port. A CMD write taken at the
+  first edge of a core reset now answers OKAY and is discarded before the
+  engine can take it, as one written a cycle earlier. From the next edge to
+  the end of the free-map clear a CMD write answers SLVERR, as before
+  (*Axim-LPM interface*, Resets). The port's path through the gate was the
+  top's worst setup path in 1.1 and 1.2.
+- Spare-cell groups at both levels, 42 in the partition and 28 in the top, of
+  16 cells each, with scanned flops on the clock tree (*Axim-LPM
+  specification*, Spare cells). They are counted apart from the function's
+  cells.
+- VSS M7 straps across the spine in the gaps that had no VSS stack for
+  21.6 um, the cause of the top's VSS hot spot.
+- Every level reads the partition views corrected in 1.2. The ECO stage of
+  1.2, its sign-off configuration and ``make signoff-1.1`` stay at tag
+  ``v1.2``.
+
+Status of 2.0
+-------------
+
+Release 2.0 is not yet tagged. Its first build is recorded in
+``runs/release20.rst``.
+
 Release 1.2
 ===========
 
@@ -12,7 +45,7 @@ unmapped range now starts at 0x034, and a write to 0x030 answers SLVERR.
 Nothing else seen at the ports changes.
 
 The change is made as an ECO. The RTL, bench and scripts of 1.1 are as they
-were, so ``make`` still builds the databases of 1.1, and ``eco/`` holds the
+were, so ``make`` at tag ``v1.2`` still builds the databases of 1.1, and ``eco/`` holds the
 RTL and bench patches and the ECO stage, which adds the change to the routed
 top of 1.1 with its own sign-off configuration
 (``signoff/axim_lpm_eco.toml``). The partition's database and layout are

@@ -164,6 +164,12 @@ dict for {group entry} $plan {
         }
       }
     }
+    foreach supply {VDD VSS} {
+      set pin [$inst findITerm $supply]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getName] ne $supply} {
+        lappend failures "$name/$supply is not on $supply"
+      }
+    }
     if {[string match SDF* $master]} {
       set clock [lindex $clocks $flop_index]
       incr flop_index

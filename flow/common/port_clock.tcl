@@ -211,6 +211,62 @@ proc attach_stray_loads {limit} {
   }
 }
 
+# A register that the tree builder left on a branch net, beside clock
+# buffers, is a buffer short of every other register and may hang far from
+# its driver (P21: in_handle[2] at the west edge on a branch 225.7 um away,
+# 74 ps of port skew). It moves to the nearest leaf of the same root.
+proc attach_branch_registers {} {
+  set leaves {}
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      } elseif {[is_register_clock $iterm]} {
+        lappend registers $iterm
+      }
+    }
+    set root [lindex [clock_source $inst] 0]
+    if {$buffers == 0} {
+      dict lappend leaves $root $inst
+    } elseif {[llength $registers]} {
+      dict lappend branches $root $registers
+    }
+  }
+  set moved 0
+  dict for {root lists} $branches {
+    if {![dict exists $leaves $root]} {
+      continue
+    }
+    foreach iterm [concat {*}$lists] {
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest ""
+      set best 0
+      foreach leaf [dict get $leaves $root] {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $leaf
+          set best $distance
+        }
+      }
+      puts [format "branch register: %s now on %s at %.1f um" [[$iterm getInst] getName] [$nearest getName] \
+        [ord::dbu_to_microns $best]]
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }

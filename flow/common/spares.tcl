@@ -74,6 +74,18 @@ proc spare_group {name x y clocks scan_enable width} {
       $inst setPlacementStatus PLACED
       set left [expr {$left + [$master getWidth]}]
       lappend instances $inst
+
+      # supplies by hand, since global_connect passes over dont_touch cells
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type eq "POWER" || $type eq "GROUND"} {
+          set supply [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+          if {$supply eq "NULL"} {
+            error "spare_group: no supply net for [$inst getName]/[[$iterm getMTerm] getName]"
+          }
+          $iterm connect $supply
+        }
+      }
       switch -glob -- [$master getName] {
         TIELO* {
           [$inst findITerm L] connect $tie_net

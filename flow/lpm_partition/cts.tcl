@@ -50,6 +50,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 regroup_clock_tree clk 25
 attach_stray_loads 50
+puts "cts: [attach_branch_registers] registers moved from branch nets to leaves"
 hang_macro_clocks $detached clk
 detailed_placement
 
