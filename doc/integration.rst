@@ -504,6 +504,19 @@ The rules for placing it are the following.
   is kept with its constraints. Each port is checked against revision 2 in
   each place from flat timing.
 
+Spare cells
+===========
+
+From release 2.0 both levels carry spare-cell groups for fixes in the metal
+layers alone (*Axim-LPM specification*, Spare cells): 42 groups in the
+partition, so 168 in the four copies, and 28 in the top, of 16 cells each.
+Every spare is named ``spare_<group>_<cell>`` and is ``dont_touch`` in the
+hand-off database. The spares are in the netlist, the GDS, the SPEF and the
+timing views like any other cell. Their gate inputs are tied low, their
+outputs are open and draw no current but leakage, and their flops are in the
+scan chains (the table under Scan). A tool at chip level must not remove or
+resize them, and size figures of the block count them apart.
+
 Hand-off views
 ==============
 
@@ -567,8 +580,10 @@ interface*, Registers). Its top is the routed top of 1.1 with a functional
 ECO, so the ports, pins, outline and every cell of 1.1 stay in place, and
 the partition is that of 1.1. The hand-off of 1.2 (``make handoff``) holds
 the ECO'd top and the partition's views of 1.2, whose clocked arcs are timed
-with the derates (*Axim-LPM specification*, Partition views). The hand-off of
-1.1 is made by ``make handoff-1.1``.
+with the derates (*Axim-LPM specification*, Partition views). The hand-offs of
+1.1 and 1.2 are made at tag ``v1.2`` by ``make handoff-1.1`` and ``make
+handoff``. From 2.0 on ERROR_SOURCE is part of the RTL, and ``make handoff``
+at the head hands off the levels of 2.0.
 
 The register map of 1.2 is below, with the fields of each register in
 *Axim-LPM interface*, Registers. A read or write from 0x034 to 0xFFF answers
