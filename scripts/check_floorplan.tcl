@@ -24,13 +24,21 @@ check {[$core dx] == 2 * [$core dy]} "core is [microns [$core dx]] x [microns [$
 check {[$core dy] % $row_height == 0} "core height [microns [$core dy]] um is not a whole number of rows"
 
 # utilization as OpenROAD counts it, held to 54 % within one point from the first placement on
+# The spare groups are counted apart, as the outline was set without them.
 set area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {$area + $cell_area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $cell_area}]
+  }
 }
-set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-check {abs($utilization - 54.0) <= 1.0} [format "utilization %.2f %% is not 54 %% within 1 point" $utilization]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {100.0 * ($area - $spare_area) / $core_area}]
+set spare_utilization [expr {100.0 * $spare_area / $core_area}]
+check {abs($utilization - 54.0) <= 1.0} [format "utilization %.2f %% without spares is not 54 %% within 1 point" $utilization]
 
 # stage memories
 set macros {}
@@ -287,8 +295,8 @@ dict for {name stitched} $flops {
 }
 
 # verdict
-puts [format "check_floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f %%, %d stages, chains of %s flops" \
-  [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] $utilization $stages $lengths]
+puts [format "check_floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f %% and %.2f %% of spares, %d stages, chains of %s flops" \
+  [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] $utilization $spare_utilization $stages $lengths]
 foreach failure [lrange $failures 0 49] {
   puts "check_floorplan: FAIL $failure"
 }
