@@ -710,13 +710,34 @@ reached or the figure was not measured.
      - no new class in the eight strap windows
      - 1,517.1 own cells
      - `VSS straps across the spine <top_grid2.rst>`_
+   * - P21
+     - lpm_partition
+     - sign-off of the first partition of 2.0 (commit ``ad5e40d``), stopped by the top's restart: spare supplies on no net (grid, ir), a port register left on a branch net (clocks)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - `Release 2.0, first build <release20.rst>`_
+   * - P22
+     - lpm_partition
+     - route and sign-off in run B1 (``make signoff`` at ``7619040``): SIGNOFF FAIL on clock slew at TT (4 pins, 66.7 ps) and the record of 1.1's figures
+     - +73.3 (sign-off)
+     - 0.0
+     - +0.2 (sign-off)
+     - 0
+     - 0
+     - 3,173.3, of which 85 spare
+     - `Release 2.0, first build <release20.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and
 ``make axim_lpm-image``. ``lpm_partition_route.png`` is the routed partition
 of P20 and ``axim_lpm_route.png`` the routed top of T17 (C9), drawn by ``make
 lpm_partition-route-image`` and ``make axim_lpm-route-image``. Each is copied
-here. The project's own checks on T6 and P5 are in `Checks <checks.rst>`_. From P3 on, areas are standard cells after the clock tree and hold
+here. ``lpm_partition_spares.png`` is the partition of P22 with its spare
+groups highlighted, drawn by ``make lpm_partition-spare-image``. The project's own checks on T6 and P5 are in `Checks <checks.rst>`_. From P3 on, areas are standard cells after the clock tree and hold
 repair.
 
 ``handoff/lpm_partition.manifest.tsv`` and ``handoff/axim_lpm.manifest.tsv``

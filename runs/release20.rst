@@ -1,0 +1,162 @@
+=========================
+Release 2.0, first build
+=========================
+
+Release 2.0 is built from the RTL up, with release 1.2's change in the RTL,
+the command gate fed from the core reset register, spare-cell groups at both
+levels and VSS straps across the spine (*Axim-LPM release notes*, Release
+2.0). Its first build, run B1, was ``make signoff`` in the main checkout,
+started at commit ``7619040`` with the partition built to its placement
+already. It gave the partition P22 and the top T18. A partition P21 at
+commit ``ad5e40d`` came before it, and its sign-off found two faults of the
+spare cells' flow. B1 is not the release run, which starts from a fresh
+clone.
+
+RTL and bench
+=============
+
+Before any other change, ``rtl/`` and ``tb/`` took release 1.2's two
+patches, and each file was compared with a copy of tag ``v1.2`` with the
+same patches applied: all 17 files (15 of ``rtl/``, 2 of ``tb/``) were equal.
+
+The register file's command gate then took the core reset from
+``core_reset_n``, the west edge register that resets the command engine, in
+place of the ``rst_n`` port (commit ``001f21e``). The bench gained checks of a
+CMD write at the first and second edges of a core reset and at its release
+(``core_reset`` run), and each new check failed once on a scratch copy of the
+RTL with the old gate or another wrong gate. The function checks passed at
+both levels: coverage 99.75 % of lines and 99.09 % of branches at the top,
+100 % and 100 % at the partition, mutants 30 of 30 and 16 of 20 control at
+the top (the four survivors of 1.2, in the stage logic), 30 of 30 and 20 of
+20 at the partition, latency 41 cycles and 1.9375 lookups a cycle.
+
+The reset path
+==============
+
+In 1.1 and 1.2 the top's worst setup path at sign-off ran from the ``rst_n``
+port through the gate into the register clock's domain, +12.8 ps in T17 and
++9.2 ps in C14 (to ``u_axil_regs.cmd_word[16]``). With the gate on
+``core_reset_n`` no path leaves the port but the one into that register. At
+T18's global route, before repair, the worst path into ``cmd_word`` starts at
+the engine's state register and has 222.9 ps to spare::
+
+   Startpoint: u_cmd_engine.state[0]$_SDFFE_PN0P_ (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_axil_regs.cmd_word[22]$_SDFFE_PN0P_ (rising edge-triggered flip-flop clocked by reg_clk)
+                                222.9   slack (MET)
+
+The flow's handling of the old gate (a branch of its own for the reset
+register, and the gate's nets kept from hold repair) went with it.
+
+Spare cells
+===========
+
+The flow places the groups of the specification (Spare cells) after global
+placement, at both levels, and ``scripts/check_spares.tcl`` holds each level
+to the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Flops
+     - Farthest logic point from a group
+   * - partition (P22, placed)
+     - 42
+     - 672
+     - 84, in chains of 985, 985, 985 and 986
+     - 17.3 um (limit 19.6 um)
+   * - top (T18, placed)
+     - 28
+     - 448
+     - 56, 12 of them on ``reg_clk``; chains 16 to 19 of 516, 515, 515 and 157
+     - 17.4 um
+
+.. image:: lpm_partition_spares.png
+
+The partition of P22, the spare groups highlighted: five groups up the logic
+strip of each stage column, west of its SRAMs, and two in the maintenance
+strip below them.
+
+P21 showed two faults, both mended before B1:
+
+- Sign-off's grid check found 1,176 supply pins of spare cells on no net.
+  ``global_connect`` passes over ``dont_touch`` cells, so the spares now take
+  their supplies when they are made, and the spare check holds them.
+- The tree builder had left the port register ``in_handle[2]`` on a branch
+  net, 225.7 um from its driver, with 302 ps of clock slew and 74 ps of port
+  skew. The spare flops had changed the clustering. A register on a branch
+  net now moves to the nearest leaf of its root (``attach_branch_registers``),
+  which in B1 took ``in_handle[2]`` to a leaf 4.7 um away.
+
+Two more faults came out of the trials. The first hold repair after the tree
+stopped on a ``dont_touch`` spare flop (RSZ-3009), so the flops are held only
+in the last stage. A setup repair at the top sized one spare flop of the east
+strip up to ``SDFHx4`` on a long scan hop, and the spare check now lists such
+a flop and passes it. The partition's floorplan check in CI failed at commit
+``0ce7432`` on 55.14 % utilization, which counted the spares, and now holds
+the 54 % target without them (54.72 %, with 0.42 % of spares).
+
+Each check was seen to fail. On a copy of P21's placed partition with one
+group moved 10 um, one tie input cut and one cell removed, the spare check
+printed::
+
+   check_spares: FAIL spare_s0_logic0_nand2_0/A is not on its group's tie-low cell
+   check_spares: FAIL spare_s0_logic0_nand2_0 is not dont_touch
+   check_spares: FAIL group s2_logic2 is centred at 83.25 58.73 um, 8.79 um from its plan
+   check_spares: FAIL group s5_maint1 has 0 XOR2x1_ASAP7_75t_L, not 1
+   check_spares: FAIL group s5_maint1 has 15 cells
+   check_spares: 5 failures
+
+and on P21's final partition, whose spares had no supply, it failed on all
+1,176 pins.
+
+Partition
+=========
+
+P22 ends SIGNOFF FAIL on two checks, 27 passed::
+
+   FAIL  clocks       8 of 10 items passed, 459 s
+           fail slew/func/TT: 66.699 ps (at most 60), g_stage[0].u_stage.read_match$_DFF_P_/CLK; 4 of 3941 pins over
+           fail slew/shift/TT: 66.699 ps (at most 60), g_stage[0].u_stage.read_match$_DFF_P_/CLK; 4 of 3941 pins over
+   FAIL  record       17 of 19 items passed, 0 s
+           fail cell_area_um2: 3173.3, recorded as 3021.5 (within 60.4)
+           fail wire_length_um: 1.9407e+05, recorded as 1.8964e+05 (within 3.79e+03)
+
+The four pins hang on one leaf of stage 0's gated read clock. Its driver
+stands at x = 15.6 um and serves flops up to 21 um east of it, within the
+50 um that the flow lets a load stray from its leaf. The record holds the
+figures of 1.1, which the spares and the new repairs move. Both items stand
+in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P20 (1.1 and 1.2)
+     - P22 (2.0, B1)
+   * - Setup at SS
+     - +88.2 ps
+     - +73.3 ps
+   * - Hold at FF
+     - +1.5 ps
+     - +0.2 ps
+   * - Port skew
+     - 21.8 ps
+     - 16.7 ps
+   * - Clock slew at TT, worst pin
+     - within 60 ps
+     - 66.7 ps (4 pins)
+   * - IR drop, worst rail
+     - 0.63 %
+     - 0.62 %
+   * - Cells placed
+     - 21,545
+     - 22,958, of which 672 spare
+   * - Cell area
+     - 3,021.5 um2
+     - 3,173.3 um2, of which 85 um2 spare
+   * - Router and DRC violations
+     - 0 and 0
+     - 0 and 0

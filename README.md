@@ -44,8 +44,17 @@ Release 2.0 is the next base, built from the RTL up. So far:
 - Spare-cell groups at both levels, planned in the specification (Spare
   cells) and reviewed by working two metal-only fixes through the plan, are
   placed by the flow and held to the plan by `scripts/check_spares.tcl`.
-- Open: the grid fix of the top's VSS hot spot, the rebuild and closure of
-  both levels on 2.0, its sign-off, hand-off and tag.
+- The top's grid carries a VSS M7 strap across the spine in every VSS gap
+  wider than VDD's widest, built by pdngen (run I4, `runs/top_grid2.rst`).
+- The first build of 2.0, run B1 (`runs/release20.rst`), gave the partition
+  P22: SIGNOFF FAIL on 4 clock pins at 66.7 ps of slew at TT against 60 ps,
+  on one leaf of stage 0's gated read clock, and on the record of 1.1's
+  figures, which the spares move (both in `signoff/pending`); every other
+  check passes, with setup +73.3 ps, hold +0.2 ps and IR drop 0.62 %. Its
+  top, T18, is being built.
+- Open: the partition's clock slew, the top's closure and sign-off on 2.0,
+  the project's checks on it, the release run from a fresh clone, hand-off
+  and tag `v2.0`.
 
 Releases 1.1 and 1.2 are rebuilt from their tags: check out `v1.1` or
 `v1.2` into a fresh clone with an empty `build/` and run `make signoff`
@@ -152,7 +161,7 @@ Open (`signoff/pending` holds each item with its figure and cause):
 - The partition's fast view of 1.1 gives clock-to-output arcs 16.5 to 22.5 ps above its own earliest path at FF (C10). The top of 1.1 keeps that view, and its hold margin covers it: every flat hold path into or out of a partition meets in C9, by at least 24.7 ps at FF. The views of release 1.2 are corrected.
 - The top's VSS hot spot at `clkbuf_3_3_0_clk_regs` (2.13 % by the stand-in in C10, 1.96 % in C9, against the 2.25 % share) comes from a 21.6 um stretch of the spine channel with no VSS stack to M7, where two BUFx12f clock buffers share one rail. A VSS strap segment there read 1.89 % at the top's worst point in a scratch copy. Releases 1.1 and 1.2 keep their grid, since the ECO'd top of 1.2 stays within the share (1.61 % VDD, 1.96 % VSS by the stand-in, C14). The grid of 2.0 adds a VSS M7 strap across the spine in every such gap, built by pdngen (run I4), and its drop by the stand-in comes with the first full 2.0 build.
 - Four control mutants in the stage logic survive the top's bench (80 % of control against the 70 % bar). Each changes a lane flag that no port of the top reads, so no top-level test can catch them; the partition's bench catches all 20 of its control draw (record B5 in runs/bench.rst, a simulation argument, not a proof).
-- The top's worst setup path, `rst_n` through the register file's command gate, meets by +12.8 ps at sign-off in 1.1 and +9.2 ps in 1.2 (to `u_axil_regs.cmd_word[16]`), less than C7's +30.9 ps; it depends on placement.
+- The top's worst setup path, `rst_n` through the register file's command gate, meets by +12.8 ps at sign-off in 1.1 and +9.2 ps in 1.2 (to `u_axil_regs.cmd_word[16]`), less than C7's +30.9 ps; it depends on placement. In 2.0 the gate takes the core reset from `core_reset_n`, and at T18's global route the worst path into `cmd_word` starts at the engine's state register with 222.9 ps to spare; sign-off of T18 is to come.
 
 ## RTL freeze
 
