@@ -126,9 +126,14 @@ P22 ends SIGNOFF FAIL on two checks, 27 passed::
 
 The four pins hang on one leaf of stage 0's gated read clock. Its driver
 stands at x = 15.6 um and serves flops up to 21 um east of it, within the
-50 um that the flow lets a load stray from its leaf. The record holds the
-figures of 1.1, which the spares and the new repairs move. Both items stand
-in ``signoff/pending``.
+50 um that the flow lets a load stray from its leaf. A trial, P22a, built the partition again from its placement with
+that limit at 20 um (406 loads moved, against P22's handful). It read setup
++85.7 ps and hold +5.9 ps at sign-off, but 18 clock pins over the bound,
+71.1 ps at worst on ``g_stage[5].u_stage.address_plan[17]``, so moving loads
+between leaves overloads others and is not the fix. The cause lies in how
+the leaves of the gated trees are sized and routed, which is still open. The
+record holds the figures of 1.1, which the spares and the new repairs move.
+Both items stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
