@@ -728,10 +728,12 @@ margin, which is 217.35 um. Placing the south row on its tracks moved it up by
 both within 10 um.
 
 The west strip is sized for the units at spine height (register file, command
-engine, allocator and maintenance master, about 766 um2 of cells) at 50 %
-utilization, plus the free-map SRAM with its keep-out (417 um2), over one
-partition height: (766 / 0.5 + 417) / 101.25 = 19.25 um, rounded up to 19.44 um
-on a grid of 0.432 um (eight sites). The ingress units take the rest of the
+engine, allocator and maintenance master, 777.6 um2 of cells in 2.0 and about
+766 um2 before ERROR_SOURCE) at 51 % utilization, plus the free-map SRAM with
+its keep-out (417 um2), over one partition height: (777.6 / 0.51 + 417) /
+101.25 = 19.18 um, rounded up to 19.44 um on a grid of 0.432 um (eight
+sites). Releases 1.1 and 1.2 took 50 %, which with the units of 2.0 would
+give 19.87 um and a wider die, so 2.0 takes 51 % and keeps their outline. The ingress units take the rest of the
 strip at about 11 %. The east strip holds the two formatters and the result
 output registers and is at least four scan flops wide, 5.4 um, which rounds to
 5.72 um. The strips are left this sparse because the clock tree, the hold

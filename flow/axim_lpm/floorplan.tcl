@@ -93,7 +93,10 @@ set margin 2.16
 set spine 10.0
 set channel 8.0
 set halo 1.08
-set strip_utilization 0.5
+# The units at spine height grew to 777.6 um2 with ERROR_SOURCE, which at
+# 50 % would widen the strip to 19.87 um. At 51 % it keeps the 19.44 um, and
+# so the outline, of release 1.1.
+set strip_utilization 0.51
 set memory_area [expr {($memory_width + $halo) * ($memory_height + 2 * $halo)}]
 set strip_height [expr {2 * $partition_height + $spine}]
 set west_strip [expr {$grid * ceil(($group_area(spine) / $strip_utilization + $memory_area) \
