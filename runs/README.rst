@@ -730,6 +730,26 @@ reached or the figure was not measured.
      - 0
      - 3,173.3, of which 85 spare
      - `Release 2.0, first build <release20.rst>`_
+   * - P22a
+     - lpm_partition
+     - trial from P22's placement with a stray clock load limit of 20 um, to fill, with sign-off's clocks and slack: 18 clock pins over 60 ps at TT (71.1 ps), so not taken
+     - +85.7 (sign-off)
+     - 0.0
+     - +5.9 (sign-off)
+     - 0
+     - ``-``
+     - ``-``
+     - `Release 2.0, first build <release20.rst>`_
+   * - T18
+     - axim_lpm
+     - route and sign-off in run B1 on P22's views: SIGNOFF FAIL on one scan hop's hold at SS and TT, the partition's verdict and the record, with ``ir`` and ``drc`` open as tool rows; die 96,242.6 um2
+     - +34.2 (sign-off)
+     - 0.0
+     - -22.6 at SS, +0.1 at FF (sign-off)
+     - 0
+     - 4,557 (tool row)
+     - 1,960.6, of which 448 spare cells
+     - `Release 2.0, first build <release20.rst>`_
 
 The pictures ``lpm_partition_place.png`` and ``axim_lpm_place.png`` are the
 placed databases of P2 and T2, drawn by ``make lpm_partition-images`` and

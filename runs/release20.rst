@@ -165,3 +165,114 @@ Both items stand in ``signoff/pending``.
    * - Router and DRC violations
      - 0 and 0
      - 0 and 0
+
+Top
+===
+
+T18 was built on P22's views and ends SIGNOFF FAIL, 25 passed, with the tool
+rows ``ir`` and ``drc`` open::
+
+   FAIL  slack        32 of 36 items passed, 62 s
+           fail hold/func/SS: -0.022551 ns (at least 0), u_allocator.state[0]$_DFF_P_/QN to u_ingress1.lane_key[61]$_DFF_P_/SI; 1 of 4174 endpoints miss
+           fail hold/func/TT: -0.005401 ns (at least 0), the same path
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lpm_partition: build/signoff/lpm_partition/report.json says FAIL
+   OPEN  ir           0 of 2 items passed, 337 s
+           fail drop/VDD: 6.2857 % (at most 2.25), 39.6 mV at u_lane1_west (123.282, 53.039)
+           fail drop/VSS: 8.4943 % (at most 2.25), 53.5 mV at u_lane1_west (123.237, 53.423)
+   OPEN  drc          3 of 4 items passed, 610 s
+           fail rule/M4.W.3: 4557 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   FAIL  record       16 of 20 items passed, 0 s
+
+The one hold miss is a scan hop in the west strip, from the allocator's state
+register to the ingress register beside it, with 0.4 ps of wire. Its capture
+clock comes 26.5 ps later at FF and more at SS and TT, and the flow's last
+report read the same -22.6 ps at SS: the repairs left it. Its cause in the
+repair is not yet found. The spare flops changed the chains' order by
+location, which made this hop. ``levels`` follows the partition's verdict, and
+``record`` holds 1.1's figures.
+
+The tool rows were tried again on 2.0 and read as before, since their causes
+lie in the command: sign-off sets each partition's current at one node
+(6.29 % and 8.49 %, against 6.26 % and 8.45 % in T17), and reads the SRAMs'
+M4 pins without their layout (4,557 markers, against 4,745 in T17).
+
+The die came out at 96,242.6 um2, not 1.1's 96,149 um2. The units at spine
+height grew to 777.6 um2 with ERROR_SOURCE, and at the strip's 50 % the west
+strip widened from 19.44 to 19.87 um. The floorplan now sizes the strip at
+51 % (commit ``ae3a0fb``), and its stage alone on B1's synthesis gives
+442.368 x 217.35 um, 96,149 um2. T18 itself keeps the wider die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C14 (1.2)
+     - T18 (2.0, B1)
+   * - Setup at SS
+     - +9.2 ps, ``rst_n`` to ``cmd_word[16]``
+     - +34.2 ps
+   * - Hold at FF
+     - +7.2 ps
+     - +0.1 ps
+   * - Hold at SS
+     - met
+     - -22.6 ps (one scan hop)
+   * - Port skew
+     - 21.0 ps
+     - 22.9 ps
+   * - Own cells placed
+     - 15,273
+     - 15,470, of which 448 spare
+   * - Die
+     - 96,149 um2
+     - 96,242.6 um2
+   * - Sign-off IR drop, VDD and VSS (tool rows)
+     - 6.26 % and 8.45 %
+     - 6.29 % and 8.49 %
+   * - ``M4.W.3`` markers (tool row)
+     - 4,776
+     - 4,557
+   * - Router violations
+     - 0
+     - 0
+
+.. image:: axim_lpm_spares.png
+
+The top of T18, its spare groups highlighted: two groups a row in the middle
+of the west strip, beside the register file, the command engine and the
+allocator, one a row in the rest of the west strip, and eight in the east
+strip.
+
+Project checks
+==============
+
+``make checks`` on T18 (running as this record was written; each figure is
+from its log):
+
+- scan flush: PASS at both levels, 3,941 partition flops in chains of 985,
+  985, 985 and 986, and 17,467 flops in the top's 20 chains (top chains 16 to
+  19 of 516, 515, 515 and 157), every one in a chain.
+- four-state reset: PASS, no unknown control output over 65 cycles.
+- SLVT share: 6.57 % partition, 3.40 % top, 6.11 % flat, all within 28 %.
+  The script counts the spare cells among the cells, which the specification
+  keeps apart, so these shares are slightly low.
+- channels: 9.888 um spine and 7.884 um west-east, the partitions R0 and MX
+  as planned.
+- flat timing: setup +34.2 ps at SS, hold -22.6 ps at SS on the scan hop
+  above (FAIL).
+- fast view: the raw model fails as known (+22.8 ps) and the corrected view
+  passes (+0.1 ps).
+
+Not yet read: the per-context port budgets, the IR stand-in and split, the
+DRC stand-in and the spare check of the routed levels.
+
+What stays open
+===============
+
+- The partition's clock slew at TT (4 pins at 66.7 ps).
+- The top's hold miss on one scan hop at SS and TT.
+- The top's die, mended in the floorplan and not yet built.
+- The SLVT share's count of the spares.
+- A build with all of this, the release run from a fresh clone, the records
+  of 2.0's figures (``signoff run --record``), hand-off and tag ``v2.0``.

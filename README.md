@@ -51,10 +51,15 @@ Release 2.0 is the next base, built from the RTL up. So far:
   on one leaf of stage 0's gated read clock, and on the record of 1.1's
   figures, which the spares move (both in `signoff/pending`); every other
   check passes, with setup +73.3 ps, hold +0.2 ps and IR drop 0.62 %. Its
-  top, T18, is being built.
-- Open: the partition's clock slew, the top's closure and sign-off on 2.0,
-  the project's checks on it, the release run from a fresh clone, hand-off
-  and tag `v2.0`.
+  top T18 ends SIGNOFF FAIL on one scan hop's hold at SS and TT (-22.6 ps),
+  the partition's verdict and the record, with the tool rows `ir` and `drc`
+  open as before (6.29 %, 8.49 % and 4,557 markers); setup is +34.2 ps, the
+  reset path through the gate being gone. Its die came out at 96,242.6 um2,
+  since the spine units grew; the floorplan now keeps 1.1's 96,149 um2
+  (not yet built).
+- Open: the partition's clock slew, the top's hold miss, a build of both
+  levels with the fixes, the project's checks on it, the release run from a
+  fresh clone, the records of 2.0's figures, hand-off and tag `v2.0`.
 
 Releases 1.1 and 1.2 are rebuilt from their tags: check out `v1.1` or
 `v1.2` into a fresh clone with an empty `build/` and run `make signoff`
