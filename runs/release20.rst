@@ -247,8 +247,8 @@ strip.
 Project checks
 ==============
 
-``make checks`` on T18 (running as this record was written; each figure is
-from its log):
+``make checks`` on T18 ran to its end and failed on flat timing alone. Each
+figure is from its log.
 
 - scan flush: PASS at both levels, 3,941 partition flops in chains of 985,
   985, 985 and 986, and 17,467 flops in the top's 20 chains (top chains 16 to
@@ -257,15 +257,42 @@ from its log):
 - SLVT share: 6.57 % partition, 3.40 % top, 6.11 % flat, all within 28 %.
   The script counts the spare cells among the cells, which the specification
   keeps apart, so these shares are slightly low.
-- channels: 9.888 um spine and 7.884 um west-east, the partitions R0 and MX
-  as planned.
-- flat timing: setup +34.2 ps at SS, hold -22.6 ps at SS on the scan hop
-  above (FAIL).
+- channels: PASS, 9.888 um spine and 7.884 um west-east, the partitions R0
+  and MX as planned.
+- flat timing, one partition layout in four places: `func` setup +34.2 ps at
+  SS and +318.1 ps at FF, hold -22.6 ps at SS (FAIL, the scan hop above) and
+  +0.1 ps at FF; `shift` hold +28.2 ps at SS and +0.1 ps at FF.
+- per-context budgets: PASS, every port of the four copies within revision 2
+  in both modes.
 - fast view: the raw model fails as known (+22.8 ps) and the corrected view
   passes (+0.1 ps).
+- spares: PASS at both levels on the final databases, flops held, farthest
+  logic point 17.3 um in the partition and 17.0 um in the top.
+- DRC stand-in: PASS, 4,557 ``M4.W.3`` markers at the top and none off the
+  5,280 M4 supply pins of the SRAMs.
+- IR stand-in and split: PASS.
 
-Not yet read: the per-context port budgets, the IR stand-in and split, the
-DRC stand-in and the spare check of the routed levels.
+.. list-table::
+   :header-rows: 1
+
+   * - IR stand-in at the top
+     - C14 (1.2)
+     - T18 (2.0)
+   * - VDD, worst own cell
+     - 1.61 %
+     - 1.51 %, the free-map SRAM
+   * - VSS, worst
+     - 1.96 %
+     - 2.01 %, a landing point in the east strip (1.98 % at a cell there)
+   * - VSS at ``clkbuf_3_3_0_clk_regs``
+     - the hot spot of 1.1 and 1.2 (2.13 % in C10)
+     - 4.07 mV, 0.65 %
+   * - Split, VDD and VSS with the partition
+     - 2.24 % and 2.55 %
+     - 2.13 % and 2.59 %
+
+The spine's VSS hot spot is gone. VSS is now worst in the east strip, as it
+was in I3, and stays within the top's 2.25 % share by 0.24 %.
 
 What stays open
 ===============

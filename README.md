@@ -56,7 +56,11 @@ Release 2.0 is the next base, built from the RTL up. So far:
   open as before (6.29 %, 8.49 % and 4,557 markers); setup is +34.2 ps, the
   reset path through the gate being gone. Its die came out at 96,242.6 um2,
   since the spine units grew; the floorplan now keeps 1.1's 96,149 um2
-  (not yet built).
+  (not yet built). The project's checks on B1 pass but flat timing (the
+  same hold miss): per-context budgets, scan flush, four-state reset, SLVT,
+  channels, spares, and the IR and DRC stand-ins. The VSS hot spot in the
+  spine is gone (0.65 % at `clkbuf_3_3_0_clk_regs`), and the stand-in reads
+  1.51 % VDD and 2.01 % VSS, worst now in the east strip.
 - Open: the partition's clock slew, the top's hold miss, a build of both
   levels with the fixes, the project's checks on it, the release run from a
   fresh clone, the records of 2.0's figures, hand-off and tag `v2.0`.
