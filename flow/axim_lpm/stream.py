@@ -48,6 +48,9 @@ for cell in result.each_cell():
         print(f"stream: ERROR orphan cell {cell.name}")
         errors += 1
 
-result.write(out_file)
+# Without time stamps a rebuild's GDS equals the release's byte for byte.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out_file, options)
 print(f"stream: {out_file} with {result.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)

@@ -101,13 +101,15 @@ PARTITION_GDS := $(PARTITION_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
 
 # the SRAMs have no layout and stay empty cells
 lpm_partition-gds: lpm_partition-fill | $(PARTITION_BUILD)/logs
-	$(STAGE) $(PARTITION_BUILD)/stamps/gds $(PARTITION_BUILD)/final.def -- \
+	$(STAGE) $(PARTITION_BUILD)/stamps/gds $(PARTITION_BUILD)/final.def flow/common/gds_rewrite.py -- \
 	  bash -c "python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PARTITION_PLATFORM)/KLayout/asap7.lyt \
 	    --output $(PARTITION_BUILD)/klayout.lyt --lef-files $(PARTITION_LEFS) --reference-dir $(PARTITION_BUILD) && \
 	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lpm_partition -rd in_def=$(PARTITION_BUILD)/final.def \
 	    -rd in_files='$(PARTITION_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$(PARTITION_BUILD)/final.gds \
 	    -rd tech_file=$(PARTITION_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(PARTITION_BUILD)/logs/8_gds.log 2>&1"
+	    > $(PARTITION_BUILD)/logs/8_gds.log 2>&1 && \
+	  klayout -zz -rd in_file=$(PARTITION_BUILD)/final.gds -rd out_file=$(PARTITION_BUILD)/final.gds \
+	    -r flow/common/gds_rewrite.py >> $(PARTITION_BUILD)/logs/8_gds.log 2>&1"
 
 # Each corner is written in a session of its own, or the fast view gets slow
 # clock-to-output times. write_timing_model's clocked arcs are timed again with
