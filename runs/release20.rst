@@ -301,5 +301,7 @@ What stays open
 - The top's hold miss on one scan hop at SS and TT.
 - The top's die, mended in the floorplan and not yet built.
 - The SLVT share's count of the spares.
+- GDS without time stamps at both levels (commit ``e143ce4``), tried on
+  B1's top and on the partition of ``v1.2`` outside a build, not yet in one.
 - A build with all of this, the release run from a fresh clone, the records
   of 2.0's figures (``signoff run --record``), hand-off and tag ``v2.0``.

@@ -61,6 +61,8 @@ Release 2.0 is the next base, built from the RTL up. So far:
   channels, spares, and the IR and DRC stand-ins. The VSS hot spot in the
   spine is gone (0.65 % at `clkbuf_3_3_0_clk_regs`), and the stand-in reads
   1.51 % VDD and 2.01 % VSS, worst now in the east strip.
+- Both levels' GDS are written without time stamps (commit `e143ce4`, tried
+  outside a build), so that a rebuild's manifests can equal the release's.
 - Open: the partition's clock slew, the top's hold miss, a build of both
   levels with the fixes, the project's checks on it, the release run from a
   fresh clone, the records of 2.0's figures, hand-off and tag `v2.0`.
@@ -192,7 +194,7 @@ Debian's packages.
 
 ## Use
 
-- `bash .ci/run` is the test command: lock, design, bench, mutants and coverage at both levels, the partition flow through global placement with its floorplan and spare checks, and the early constraint checks. On the 2.0 head it ran 7 of 7 steps from a fresh clone with an empty HOME at commit `8585fc5` (21 min, beside a build); at `0ce7432` it had failed the partition flow on the floorplan check's utilization, which then counted the spares. At release 1.2 it ran 9 of 9 steps (with the patched RTL of the ECO) from fresh clones with an empty HOME at commits `8309214` (14 min), `5af705d` (10 min), `3e000ed`, the commit of tag `v1.2` (8 min), and, on a new machine, `6283ed9` (13 min) and `f7fe4e9`, the commit of C16's figures (12 min).
+- `bash .ci/run` is the test command: lock, design, bench, mutants and coverage at both levels, the partition flow through global placement with its floorplan and spare checks, and the early constraint checks. On the 2.0 head it ran 7 of 7 steps from fresh clones with an empty HOME at commits `8585fc5` (21 min, beside a build) and `dd7813d`; at `0ce7432` it had failed the partition flow on the floorplan check's utilization, which then counted the spares. At release 1.2 it ran 9 of 9 steps (with the patched RTL of the ECO) from fresh clones with an empty HOME at commits `8309214` (14 min), `5af705d` (10 min), `3e000ed`, the commit of tag `v1.2` (8 min), and, on a new machine, `6283ed9` (13 min) and `f7fe4e9`, the commit of C16's figures (12 min).
 - `make partition` and `make top` run the flows at 8 threads. `make signoff` builds both levels from scratch, checks the partition's fast view (`make lpm_partition-check-fast-view`), runs `signoff` on the partition (beside the top's flow) and on the top, and then the project's checks (`make checks`).
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode (the partition's revision 2, with revision 1 beside it) and the database of both levels, each with a manifest, and `make check-handoff` holds them to the database that sign-off judged.
 - `make checks` runs the project's own checks on the top into `build/checks`: scan flush, four-state reset, SLVT share, channels, flat timing, per-context budgets, the IR split, the spare groups of both levels, and the two stand-ins for sign-off's top-level DRC and IR drop (`check-drc-nested`, `check-ir-hier`).
